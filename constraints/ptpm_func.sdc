@@ -37,6 +37,13 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# With scan_en held at 0, every scan flop's SE is 0: the chain check of
+# scripts/check_floorplan.py traces each SE pin to scan_en through
+# non-inverting buffers only. The flop then takes D, so no path of this mode
+# ends at SI. The scan flop's view still holds setup checks at SI, which the
+# shift mode times at its own clock. Hold at SI stays timed here.
+set_false_path -setup -to [get_pins -quiet */SI]
+
 # ------------------------------------------------------------------------------
 # Port environment
 # ------------------------------------------------------------------------------

@@ -72,16 +72,15 @@ proc read_wire_values {} {
 # ------------------------------------------------------------------------------
 
 # The layout is timed with scan_en free, so that shift paths into SI get hold
-# repair in the same session as the functional paths. scan_en and the shift
-# paths only switch at the shift clock of 10 ns, so their setup is left to
-# that mode. Behind the tree, ::clock_tree_built makes port delays count from
-# the mean register arrival.
+# repair in the same session as the functional paths. scan_en only switches
+# at the shift clock of 10 ns, so its setup is left to that mode, as the
+# functional constraints leave setup at SI. Behind the tree,
+# ::clock_tree_built makes port delays count from the mean register arrival.
 proc read_constraints {} {
   global sdc_file
   read_sdc $sdc_file
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  set_false_path -setup -to [get_pins */SI]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

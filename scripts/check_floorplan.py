@@ -448,6 +448,37 @@ def check_chains(design, listing, failures, figures):
 # Main
 # ------------------------------------------------------------------------------
 
+def check_scan_enable(design, failures, figures):
+    """Every scan flop's SE must follow scan_en through non-inverting buffers."""
+    pins_of = connectivity(design)
+    masters = {name: component["master"] for name, component in design["components"].items()}
+    scan = {name for name, master in masters.items() if master.startswith("SDFH")}
+    reached = set()
+    inverted = []
+    pending = [(net, False) for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins]
+    seen = set()
+    while pending:
+        net, odd = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design["nets"].get(net, []):
+            master = masters.get(instance, "")
+            if instance in scan and pin == "SE":
+                if odd:
+                    inverted.append(instance)
+                else:
+                    reached.add(instance)
+            elif is_repeater(master) and pin == "A" and "Y" in pins_of[instance]:
+                pending.append((pins_of[instance]["Y"], odd != master.startswith(("INV", "CKINV"))))
+    figures["scan_enable"] = f"{len(reached)} of {len(scan)} SE pins follow scan_en"
+    if inverted:
+        failures.append(f"scan_enable: {len(inverted)} SE pins take scan_en inverted, such as {inverted[0]}")
+    stray = sorted(scan - reached - set(inverted))
+    if stray:
+        failures.append(f"scan_enable: {len(stray)} SE pins do not follow scan_en, such as {stray[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file")
@@ -474,6 +505,7 @@ def main():
     check_scan(design, arguments.chains, failures, figures)
     if arguments.chains:
         check_chains(design, arguments.report, failures, figures)
+        check_scan_enable(design, failures, figures)
 
     for name, value in figures.items():
         print(f"{name:20s} {value}")
