@@ -84,13 +84,18 @@ set bank_channel   18.0
 set stats_width    [expr {2 * $bank_width + $bank_channel}]
 set stats_west     [expr {$core_east - $stats_width}]
 
+# The south banks' first data pins lie 48 nm below their north edge, so the
+# two rows stand apart by two cell rows. Abutted, the M4 wire on such a pin
+# broke spacing to the north bank.
+set bank_gap       1.08
+
 foreach bank $banks row {0 0 1 1} side {0 1 0 1} {
   set x [expr {$side ? $core_east - $bank_width : $stats_west}]
-  set y [expr {$core_north - $snap_room - ($row + 1) * $bank_height}]
+  set y [expr {$core_north - $snap_room - ($row + 1) * $bank_height - $row * $bank_gap}]
   place_sram $bank $x $y [expr {$side ? "MX" : "R180"}]
 }
 
-set bank_south [expr {$core_north - $snap_room - 2 * $bank_height}]
+set bank_south [expr {$core_north - $snap_room - 2 * $bank_height - $bank_gap}]
 block_mouth [expr {$stats_west + $bank_width}] [expr {$bank_south - $mouth_depth}] \
             [expr {$core_east - $bank_width}]  $bank_south
 
