@@ -28,7 +28,7 @@ synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/7_scan.odb
 place:     $(BUILD)/9_detail_place.odb $(BUILD)/reports/9_place_summary.txt
 cts:       $(BUILD)/10_cts.odb $(BUILD)/reports/10_cts_clocks.txt
-route:     $(BUILD)/12_detail_route.odb
+route:     $(BUILD)/12_eco.odb
 gds:       $(BUILD)/final.gds $(BUILD)/reports/final.png $(BUILD)/reports/13_final_clocks.txt
 final:     gds
 model:
@@ -218,11 +218,18 @@ $(STAMPS)/12_detail_route.sum: $(BUILD)/11_global_route.odb flow/detail_route.tc
 $(BUILD)/12_detail_route.odb: $(STAMPS)/12_detail_route.sum
 	$(call layout,detail_route,12_detail_route)
 
+# Repair on extracted wires, with the changed nets routed again
+$(STAMPS)/12_eco.sum: $(BUILD)/12_detail_route.odb flow/eco.tcl $(SDC) $(FLOW_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/12_eco.odb: $(STAMPS)/12_eco.sum
+	$(call layout,eco,12_eco)
+
 # ------------------------------------------------------------------------------
 # Final layout, GDS and picture
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/13_final.sum: $(BUILD)/12_detail_route.odb flow/final.tcl $(SDC) $(FLOW_FILES) FORCE
+$(STAMPS)/13_final.sum: $(BUILD)/12_eco.odb flow/final.tcl $(SDC) $(FLOW_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/final.def: $(STAMPS)/13_final.sum

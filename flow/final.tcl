@@ -6,7 +6,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-open_stage 12_detail_route {slow fast}
+open_stage 12_eco {slow fast}
 
 set_layers
 

@@ -117,9 +117,9 @@ proc set_cell_choice {} {
 # The kit's delay cells are thin and barred for placement; hold repair may
 # use them, since each replaces several buffers. The 5 ps margin covers the
 # step from estimated to extracted wires at the fast corner.
-proc repair_hold {} {
+proc repair_hold {{margin 5}} {
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $margin
   set_cell_choice
 }
 
