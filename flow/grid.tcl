@@ -27,7 +27,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+
+# The two straps of an M9 pair stand 6 um apart. A bump lands midway in a
+# pair, and the other rail's bump half a pitch east lands midway in the next
+# one, so every bump's landing covers a strap of its own net.
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.4   -pitch 25.0 -offset 5.0
 
 # The kit's deck wants wider cut spacing above M6 than the default via arrays
 # give, on V6 and on V8
