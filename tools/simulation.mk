@@ -1,6 +1,6 @@
 # ==============================================================================
 # simulation.mk
-# Four-state simulation of the testbench
+# Four-state and SRAM rate runs of the testbench
 # ==============================================================================
 
 # The simulator starts every variable unknown, so a run that passes shows that
@@ -10,3 +10,20 @@ FOUR_STATE_SEED ?= 1
 
 # Arguments: file list, run name, log
 FOUR_STATE = poppy sim -f $(1) --top ptpm_tb --seed $(FOUR_STATE_SEED) --timescale 1ns/1ps +test=$(2) > $(3) 2>&1
+
+# ------------------------------------------------------------------------------
+# SRAM access rates
+# ------------------------------------------------------------------------------
+
+.PHONY: sram_rates
+
+# Steady part of the full-load run, in ns. Traffic runs from 721 to 4277 ns,
+# and its first 400 cycles fill the queues and lanes.
+STEADY_WINDOW ?= 1000 4200
+
+sram_rates: $(BUILD)/sram_enables/files.f
+	@mkdir -p $(BUILD)/sram_rates
+	@poppy sim -f $< --top ptpm_tb --seed $(FOUR_STATE_SEED) --timescale 1ns/1ps +test=workload \
+	  +window_from_ns=$(word 1,$(STEADY_WINDOW)) +window_to_ns=$(word 2,$(STEADY_WINDOW)) \
+	  > $(BUILD)/sram_rates/workload.log 2>&1 || true
+	@python3 scripts/sram_rates.py $(BUILD)/sram_rates/workload.log
