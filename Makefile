@@ -13,6 +13,7 @@ TIMES  := $(BUILD)/reports/stage_times.txt
 include tools/tools.mk
 include tools/simulation.mk
 include tools/scan.mk
+include tools/power.mk
 -include model/model.mk
 
 # KLayout's Python module makes the GDS and the layout picture
@@ -252,3 +253,9 @@ $(STAMPS)/final_picture.sum: $(BUILD)/final.gds flow/picture.py FORCE
 
 $(BUILD)/reports/final.png: $(STAMPS)/final_picture.sum
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final.gds $@ > $(LOGS)/final_picture.log 2>&1 || (tail -20 $(LOGS)/final_picture.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+include flow/views.mk

@@ -43,7 +43,10 @@ step routed_chains   python3 scripts/check_floorplan.py --chains --report build/
 step placed_slack    python3 scripts/check_slack.py --stage placed --checks setup build/ptpm/reports/9_detail_place_summary.txt
 step cts_slack       python3 scripts/check_slack.py --stage cts build/ptpm/reports/10_cts_summary.txt
 step routed_slack    python3 scripts/check_slack.py --stage routed build/ptpm/reports/13_final_summary.txt
-step router_drc      python3 scripts/check_route.py build/ptpm/reports/12_route_drc.txt
+step router_drc      python3 scripts/check_route.py build/ptpm/reports/12_eco.txt
+step bump_sources    python3 scripts/bump_sources.py build/ptpm/final.def --check signoff/ptpm.toml
+step views           make check_views THREADS=4 -j 4
+step power_ratios    make power THREADS=4 -j 3
 step scan_shift      make scan_shift
 step gating_share    python3 scripts/gating_share.py build/ptpm/1_synth.v
 step slvt_share      python3 scripts/slvt_share.py build/ptpm/reports/13_final_summary.txt
