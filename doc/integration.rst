@@ -91,18 +91,89 @@ no test of their own in the block. Both pins must be low in functional mode.
 7. Views handed over
 ====================
 
-The views handed over are listed below. The Liberty and power views rest on
-typical-only SRAM models, so their figures for the macros are estimates.
+The views are written from the routed, filled and scan-stitched layout by
+``make views`` into ``build/ptpm/views``, and ``make check_views`` checks that
+they agree with the netlist's ports. The SRAMs have typical-only timing
+views, derated by 10%, so every figure of a path through a macro is an
+estimate at all three corners.
 
-=========  ================================================================================
-View       Content
-=========  ================================================================================
-GDS        routed, scan-stitched block merged with the kit cells and macros
-LEF        abstract with the south-edge pins on M5 and M7 and obstructions on M1 to M9
-Liberty    timing model of the block at its ports
-Netlist    scan-inserted gate-level Verilog of ``ptpm``
-SPEF       extracted parasitics of the routed block
-SDC        functional and shift constraints
-Power      figures for the full-load, idle and partial-load workloads
-IR         static drop of each rail at full load
-=========  ================================================================================
+The files handed over are listed below.
+
+=========================  ======  ===============================================================
+File                       Corner  Content
+=========================  ======  ===============================================================
+``ptpm.gds``               all     layout merged with the kit cells and the SRAMs
+``ptpm.lef``               all     abstract of the block, 342.90 um by 172.53 um
+``ptpm_slow.lib``          SS      timing model at the slow corner
+``ptpm_typical.lib``       TT      timing model at the typical corner
+``ptpm_fast.lib``          FF      timing model at the fast corner
+``ptpm.v``                 all     routed, scan-inserted netlist of ``ptpm``
+``ptpm.spef``              all     parasitics extracted from the routed metal
+``ptpm_func.sdc``          all     functional mode constraints
+``ptpm_shift.sdc``         all     scan shift mode constraints
+``ptpm_func_model.sdc``    all     functional constraints from which the timing models are written
+=========================  ======  ===============================================================
+
+7.1 Abstract
+------------
+
+The LEF holds the 1,668 signal pins on the south edge, alternately on M5 and
+M7, and the VDD and VSS pins as M9 straps 25 um apart for each net, the two
+straps of a pair 6 um apart. Every layer
+from M1 to M9 is obstructed over the whole block, so the parent routes nothing
+across it and lands its supply on the M9 straps.
+
+7.2 Timing models
+-----------------
+
+Each Liberty file holds one cell ``ptpm`` with setup and hold at the inputs,
+clock-to-output at the outputs, the minimum period and pulse width of each
+clock, and the insertion delay of each clock tree as ``min_clock_tree_path``
+and ``max_clock_tree_path``. All times count from the clock ports, so the
+setup and hold of the inputs include the insertion delay. Each model is timed
+on the extracted parasitics in a layout session that loads only its own
+corner. With several corners loaded, a model can carry the slow corner's
+clock-to-output at every corner, which would hide hold misses in the parent.
+
+The models are written from a copy of the functional constraints without
+``set_driving_cell``, because a timing model would count the driver of the
+clock port into every arc. That copy is made at build time and is never
+edited by hand. As in the layout, ``scan_en`` is left free, so it carries hold
+checks but no setup. ``test_mode`` is held low and has no arc. The 56 inputs
+that reach no cell (``cfg_tkeep`` and 12 bits of each ``capN_tkeep``) carry
+only their pin capacitance. Exceptions given with ``-to`` or ``-through`` are
+not carried into a model, so the setup of ``scan_in``, which the functional
+constraints leave to the shift mode, is checked against the 640 ps clock.
+
+The main figures of the three models are listed below, at a clock slew of
+40 ps and an output load of 10 fF.
+
+=========================================  ========  ========  ========
+Figure                                     SS        TT        FF
+=========================================  ========  ========  ========
+``clk_core`` insertion delay, min to max   465-646   335-440   257-322
+``clk_host`` insertion delay, min to max   225-271   164-190   128-146
+``clk_core`` minimum period                632       571       564
+``clk_core`` worst clock-to-output         703       489       365
+``clk_host`` worst clock-to-output         481       332       246
+=========================================  ========  ========  ========
+
+All figures are in ps, from the views of commit 82f3055. The worst
+``clk_core`` output is ``scan_out[13]``, whose delay counts from the clock
+port and so holds the insertion delay. The slow model's minimum period of
+632 ps meets the 640 ps target.
+
+7.3 Netlist and parasitics
+--------------------------
+
+The netlist names every cell of the routed block except the fillers and taps,
+which carry no signal. The kit has a single set of extraction rules, so one
+SPEF (in ns and pF) serves all three corners.
+
+7.4 Constraints
+---------------
+
+The two SDC files are those of sign-off. They read ``/opt/signoff/sdc.tcl``,
+which counts the port delays from the mean clock arrival at the registers,
+and ``::clock_tree_built`` must be set to 1 before they are read with the
+routed block.

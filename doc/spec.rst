@@ -574,10 +574,9 @@ access that drives its enable pin.
 
 The outline is 2:1 with the long edge south. The core area is the macro area
 plus the synthesized standard-cell area, with each flip-flop counted as the
-scan flip-flop that replaces it, divided by 0.62. The flow derives the outline
-from the netlist until RTL freeze, when it is fixed. The derivation for the
-two-lane netlist of commit 47c67a9 is listed below (run record "Placement with
-repair").
+scan flip-flop that replaces it, divided by 0.62. The derivation for the
+freeze netlist (section 12) is listed below. The flow derives the outline from
+the netlist, and at freeze it gives the figures below, which are now fixed.
 
 ==================================  =========  ===============  ==============
 Item                                Count      Size (um)        Area (um2)
@@ -585,10 +584,10 @@ Item                                Count      Size (um)        Area (um2)
 fakeregfile_64x64                   16         8.36 x 28.0      3,745
 fakeram7_256x256                    4          33.25 x 84.0     11,172
 fakeram_256x64                      4          16.72 x 42.0     2,809
-Standard cells with scan flops      102,650                     18,160
-Core at 62% utilization                                         57,868
-Core at 2:1                                    340.2 x 170.1
-Die                                            342.36 x 172.26
+Standard cells with scan flops      102,564                     18,240
+Core at 62% utilization                                         58,052
+Core at 2:1                                    340.74 x 170.37
+Die                                            342.90 x 172.53  59,160.5
 ==================================  =========  ===============  ==============
 
 The core sits on whole rows (0.27 um) and sites (0.054 um), with a 1.08 um
@@ -644,7 +643,9 @@ Queue slice         slices 0 and 2, S        slices 1 and 3, FS       south edge
 ==================  =======================  =======================  ======================================
 
 In both orientations the clock and control pins are at the south end of the
-macro. The read and write data registers of each macro are placed in its
+macro. The two rows of histogram banks stand 1.08 um apart, because the first
+data pins of a south bank lie 48 nm below its north edge and an M4 wire on
+them breaks spacing to an abutted bank. The read and write data registers of each macro are placed in its
 channel beside the pins.
 
 6.4 Pins
@@ -688,15 +689,19 @@ M1, M2   followpin rails             0.018    0.54
 M5       straps                      0.12     5.4
 M6       straps                      0.288    5.4
 M7       straps to the mesh          0.544    21.6
-M8, M9   mesh under the bumps        1.6      25.0
+M8       mesh, rails 12.5 um apart   1.6      25.0
+M9       mesh, rails 6 um apart      1.6      25.0
 =======  ==========================  =======  =======
 
 Over each macro, M5 straps pick up its horizontal M4 supply bars and M6 and M7
 carry them to the M8 mesh, which crosses every macro. VDD and VSS bumps each lie
 on a 50 um grid over the block, with VSS offset by half a pitch in both
-directions. The M8 and M9 straps run at half the bump pitch. Sign-off feeds
-each rail at points on the M9 straps within a 16 um bump landing. The static
-IR limit is given in section 10.
+directions, 21 of each. The M8 and M9 straps of each rail run at half the bump
+pitch. The two straps of an M9 pair stand 6 um apart, centre to centre, and a
+bump lands midway in a pair, so each bump's 16 um landing covers a strap of its
+own net 3 um from its centre. Sign-off feeds each rail at five points along
+that strap under every landing, which ``scripts/bump_sources.py`` derives
+from the routed DEF. The static IR limit is given in section 10.
 
 8. Clock structure
 ==================
@@ -809,18 +814,24 @@ Partial load   port 0 at line rate with 128-byte frames, 1% of them PTP         
 =============  ==================================================================  ============================
 
 For IR each macro draws 5 mW (256x256), 2.5 mW (64x64) or 2 mW (256x64) at one
-access per cycle, scaled by its access rate in the full-load workload. With
-gated macro clocks the Liberty power already follows the access rate, and the
-IR configuration adds only what that leaves short. The estimates at full load
-are listed below. The full-load run gives the histogram rates.
+access per cycle, scaled by its access rate in the full-load workload. The
+rates were counted over 1,000 to 4,200 ns of the full-load run, after the
+queues and lanes have filled (``make sram_rates``), and are listed below as
+reads and writes per ``clk_core`` cycle.
 
-==================  =============================================  =================
-Macro               Access rate at full load                       Power (estimate)
-==================  =============================================  =================
-Queue slice         0.216 writes + 0.216 reads per cycle           1.1 mW each
-Lane way            0.216 reads + at most 0.216 writes per cycle   at most 2.2 mW
-Histogram bank      from the run                                   2 mW x rate
-==================  =============================================  =================
+==================  ==========================  =====================  ===============
+Macro               Instances                   Access rate            IR power
+==================  ==========================  =====================  ===============
+Lane way 0          2                           0.873 to 0.877         4.39 mW
+Lane way 1          2                           0.646 to 0.648         3.24 mW
+Queue slice         16                          0.434 to 0.436         1.09 mW
+Histogram bank      4                           0.322 to 0.415         0.83 mW
+==================  ==========================  =====================  ===============
+
+Two lanes share the traffic of four ports, so a lane way is read for nearly
+every event. Sign-off's IR configuration takes one figure per macro kind, the
+highest of its instances, and adds it to the macro's own Liberty power, so the
+macro current in the IR result is high by the Liberty share.
 
 11. Verification
 ================
