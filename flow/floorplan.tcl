@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan.tcl
-# Outline, rows and tracks sized from the netlist
+# Outline, rows and tracks of the frozen block
 # ==============================================================================
 
 source flow/setup.tcl
@@ -34,22 +34,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.62
-set core_area   [expr {($macro_area + $cell_area) / $utilization}]
-
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# Core 2:1 with the long edge south, on whole rows and sites. The margin keeps
-# the supply straps clear of the pins on the die edge.
+# Core 2:1 with the long edge south, on whole rows and sites, fixed at RTL
+# freeze from that netlist at 62%. The margin keeps the supply straps clear
+# of the pins on the die edge.
 set row_height  0.270
 set site_width  0.054
 set margin      1.08
 
-set rows        [expr {int(round(sqrt($core_area / 2.0) / $row_height))}]
+set rows        631
+set sites       6310
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(round(2.0 * $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 
 set die_width   [expr {$core_width + 2 * $margin}]
