@@ -76,9 +76,12 @@ set_clock_gating -cells ICGx2_ASAP7_75t_R
 read_rtl -top ptpm {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The stages of the run and the hints for eqcheck share one folder; neither
+# changes the netlist.
+synthesize -stages $results/1_synth_hints
 
 write_netlist $results/1_synth.v
+write_hints   $results/1_synth_hints
 
 # ------------------------------------------------------------------------------
 # Reports
