@@ -77,7 +77,7 @@ proc serpentine {members direction} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $name]
   }
-  return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # A synchronizer's first stage may go metastable, so it never drives scan_out
@@ -141,6 +141,29 @@ proc place_near_pin {inst term} {
   $inst setPlacementStatus PLACED
 }
 
+# A hop longer than this gets repeaters along its path. Where a strip of a
+# chain crosses a macro or an area without flops, a hop ran up to 94 um, and
+# its routed wire gave 830 ps of slew at SI, which placement estimates missed.
+set hop_limit 40.0
+set repeaters 0
+
+proc on_path {from to fraction} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set along [expr {$fraction * (abs($x2 - $x1) + abs($y2 - $y1))}]
+  if {$along <= abs($x2 - $x1)} {
+    return [list [expr {$x1 + ($x2 >= $x1 ? $along : -$along)}] $y1]
+  }
+  set rest [expr {$along - abs($x2 - $x1)}]
+  return [list $x2 [expr {$y1 + ($y2 >= $y1 ? $rest : -$rest)}]]
+}
+
+proc location {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
 # Each scan port gets a buffer of its own, so every switching port is driven
 # or loaded by one cell; the tie that held scan_out low goes
 for {set chain 0} {$chain <= $host_chain} {incr chain} {
@@ -154,12 +177,28 @@ for {set chain 0} {$chain <= $host_chain} {incr chain} {
   place_near_pin $input $scan_in
 
   set previous $head_net
+  set from     [location $input]
   foreach name $members {
     set flop [$block findInst $name]
-    set si   [$flop findITerm SI]
+    set to   [location $flop]
+    set hop  [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set steps [expr {int(ceil($hop / $hop_limit))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      lassign [on_path $from $to [expr {double($step) / $steps}]] x y
+      set repeater [odb::dbInst_create $block $buffer_master "scan_hop_buffer_$repeaters"]
+      set net      [odb::dbNet_create $block "scan_hop_$repeaters"]
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm Y] connect $net
+      $repeater setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+      $repeater setPlacementStatus PLACED
+      set previous $net
+      incr repeaters
+    }
+    set si [$flop findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
+    set from     $to
   }
 
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -180,6 +219,7 @@ for {set chain 0} {$chain <= $host_chain} {incr chain} {
 }
 
 connect_supplies
+puts "chains: $repeaters repeaters on hops over $hop_limit um"
 
 # ------------------------------------------------------------------------------
 # Chain list
