@@ -242,7 +242,9 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 
 set capture_lead  35.0
-set capture_reach 150.0
+# Beyond about 80 um the wire to an earlier net alone took the gate's clock
+# pin past the slew limit
+set capture_reach 80.0
 set capture_price 0.05
 
 set capture_gates {}
@@ -302,6 +304,91 @@ close $table
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock slew after the moves
+# ------------------------------------------------------------------------------
+
+# The SRAM and capture gates load tree nets that the builder sized for fewer
+# sinks, and those nets reached 106 ps of slew at the slow corner (82 ps at
+# the typical one, against sign-off's 60). Their drivers step up in size
+# until every load sees at most 60 ps at the slow corner; at 70 ps a capture
+# gate still reached 64 ps at the typical corner after routing.
+set clock_slew_limit 60.0
+set clock_sizes {
+  BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24
+  ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
+}
+
+proc stronger {master} {
+  global clock_sizes
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $clock_sizes $size]
+  set next  [lindex $clock_sizes [expr {$index + 1}]]
+  if {$index < 0 || $next eq "" || [string index $next 0] ne [string index $size 0]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $next$flavour]
+}
+
+proc clock_nets {} {
+  global block
+  set nets    {}
+  set pending [lmap port {clk_core clk_host} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set resized 0
+foreach pass {1 2 3 4} {
+  set changed 0
+  foreach net [clock_nets] {
+    set worst  0.0
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+        continue
+      }
+      set load [sta::db_to_sta_pin $pin]
+      set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$worst <= $clock_slew_limit || $driver eq ""} {
+      continue
+    }
+    set master [stronger [[$driver getMaster] getName]]
+    if {$master ne ""} {
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster $master
+      $driver setDoNotTouch $held
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  incr resized $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "cts: $resized clock drivers made stronger for slew"
 
 # ------------------------------------------------------------------------------
 # Setup and hold
