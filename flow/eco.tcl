@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
 
 # Hold cells only where hold fails. A margin above zero would pad every
 # narrow endpoint too, and route again a thousand nets that already pass.

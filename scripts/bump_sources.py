@@ -44,7 +44,8 @@ def die_area(text):
 def bumps(straps, die):
     """VDD bumps lie midway between the two straps of an M9 pair, on a 50 um
     grid, and VSS bumps half a pitch east and north of them, midway in the
-    next pair."""
+    next pair. The chip's bump array runs on past the block, so a row whose
+    landing only reaches over the north or south edge feeds the block too."""
     x0, y0, x1, y1 = die
     first = min(x for x, _, _ in straps["VDD"])
     partner = min((x for x, _, _ in straps["VSS"]), key=lambda x: abs(x - first))
@@ -54,7 +55,9 @@ def bumps(straps, die):
     for net, (start_x, start_y) in grid.items():
         sites[net] = []
         y = start_y
-        while y + LANDING / 2 <= y1:
+        while y - PITCH + LANDING / 2 > y0:
+            y -= PITCH
+        while y - LANDING / 2 < y1:
             x = start_x
             while x - LANDING / 2 < x0:
                 x += PITCH
@@ -70,15 +73,15 @@ def feed_points(straps, sites):
     for net, places in sites.items():
         points[net] = []
         for bump_x, bump_y in places:
-            under = [x for x, low, high in straps[net]
-                     if abs(x - bump_x) <= LANDING / 2 and low <= bump_y - LANDING / 2
-                     and bump_y + LANDING / 2 <= high]
+            low_y = bump_y - LANDING / 2 + 1.0
+            high_y = bump_y + LANDING / 2 - 1.0
+            under = [(x, max(low, low_y), min(high, high_y)) for x, low, high in straps[net]
+                     if abs(x - bump_x) <= LANDING / 2 and low < high_y and high > low_y]
             if not under:
                 sys.exit(f"the {net} bump at ({bump_x:.2f}, {bump_y:.2f}) covers no {net} strap")
-            for x in under:
+            for x, low, high in under:
                 for step in range(POINTS):
-                    y = bump_y - LANDING / 2 + 1.0 + step * (LANDING - 2.0) / (POINTS - 1)
-                    points[net].append((x, y))
+                    points[net].append((x, low + step * (high - low) / (POINTS - 1)))
     return points
 
 
