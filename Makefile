@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/simulation.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/equiv.mk
 -include model/model.mk
 
 # KLayout's Python module makes the GDS and the layout picture

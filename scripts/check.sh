@@ -36,6 +36,7 @@ step sram_enables make sram_enables
 
 # Flow at full size, through routing and the GDS
 step flow            make "${FLOW_TARGET:-gds}"
+step equiv           make equiv THREADS=4
 step floorplan_rules python3 scripts/check_floorplan.py --chains --report build/ptpm/reports/scan_chains.txt \
   build/ptpm/9_detail_place.def
 step routed_chains   python3 scripts/check_floorplan.py --chains --report build/ptpm/reports/scan_chains.txt \
