@@ -123,9 +123,9 @@ macro_mw.fakeram7_256x256  = 4.385
 macro_mw.fakeregfile_64x64 = 1.089
 macro_mw.fakeram_256x64    = 0.830
 # Bump feed points, written by scripts/bump_sources.py from the routed DEF
-# 21 VDD and 21 VSS bumps, 5 points on the strap under each
-sources.VDD = [["M9", 12.080, 18.000], ["M9", 12.080, 21.500], ["M9", 12.080, 25.000], ["M9", 12.080, 28.500], ["M9", 12.080, 32.000], ["M9", 62.080, 18.000], ["M9", 62.080, 21.500], ["M9", 62.080, 25.000], ["M9", 62.080, 28.500], ["M9", 62.080, 32.000], ["M9", 112.080, 18.000], ["M9", 112.080, 21.500], ["M9", 112.080, 25.000], ["M9", 112.080, 28.500], ["M9", 112.080, 32.000], ["M9", 162.080, 18.000], ["M9", 162.080, 21.500], ["M9", 162.080, 25.000], ["M9", 162.080, 28.500], ["M9", 162.080, 32.000], ["M9", 212.080, 18.000], ["M9", 212.080, 21.500], ["M9", 212.080, 25.000], ["M9", 212.080, 28.500], ["M9", 212.080, 32.000], ["M9", 262.080, 18.000], ["M9", 262.080, 21.500], ["M9", 262.080, 25.000], ["M9", 262.080, 28.500], ["M9", 262.080, 32.000], ["M9", 312.080, 18.000], ["M9", 312.080, 21.500], ["M9", 312.080, 25.000], ["M9", 312.080, 28.500], ["M9", 312.080, 32.000], ["M9", 12.080, 68.000], ["M9", 12.080, 71.500], ["M9", 12.080, 75.000], ["M9", 12.080, 78.500], ["M9", 12.080, 82.000], ["M9", 62.080, 68.000], ["M9", 62.080, 71.500], ["M9", 62.080, 75.000], ["M9", 62.080, 78.500], ["M9", 62.080, 82.000], ["M9", 112.080, 68.000], ["M9", 112.080, 71.500], ["M9", 112.080, 75.000], ["M9", 112.080, 78.500], ["M9", 112.080, 82.000], ["M9", 162.080, 68.000], ["M9", 162.080, 71.500], ["M9", 162.080, 75.000], ["M9", 162.080, 78.500], ["M9", 162.080, 82.000], ["M9", 212.080, 68.000], ["M9", 212.080, 71.500], ["M9", 212.080, 75.000], ["M9", 212.080, 78.500], ["M9", 212.080, 82.000], ["M9", 262.080, 68.000], ["M9", 262.080, 71.500], ["M9", 262.080, 75.000], ["M9", 262.080, 78.500], ["M9", 262.080, 82.000], ["M9", 312.080, 68.000], ["M9", 312.080, 71.500], ["M9", 312.080, 75.000], ["M9", 312.080, 78.500], ["M9", 312.080, 82.000], ["M9", 12.080, 118.000], ["M9", 12.080, 121.500], ["M9", 12.080, 125.000], ["M9", 12.080, 128.500], ["M9", 12.080, 132.000], ["M9", 62.080, 118.000], ["M9", 62.080, 121.500], ["M9", 62.080, 125.000], ["M9", 62.080, 128.500], ["M9", 62.080, 132.000], ["M9", 112.080, 118.000], ["M9", 112.080, 121.500], ["M9", 112.080, 125.000], ["M9", 112.080, 128.500], ["M9", 112.080, 132.000], ["M9", 162.080, 118.000], ["M9", 162.080, 121.500], ["M9", 162.080, 125.000], ["M9", 162.080, 128.500], ["M9", 162.080, 132.000], ["M9", 212.080, 118.000], ["M9", 212.080, 121.500], ["M9", 212.080, 125.000], ["M9", 212.080, 128.500], ["M9", 212.080, 132.000], ["M9", 262.080, 118.000], ["M9", 262.080, 121.500], ["M9", 262.080, 125.000], ["M9", 262.080, 128.500], ["M9", 262.080, 132.000], ["M9", 312.080, 118.000], ["M9", 312.080, 121.500], ["M9", 312.080, 125.000], ["M9", 312.080, 128.500], ["M9", 312.080, 132.000]]
-sources.VSS = [["M9", 31.080, 43.000], ["M9", 31.080, 46.500], ["M9", 31.080, 50.000], ["M9", 31.080, 53.500], ["M9", 31.080, 57.000], ["M9", 81.080, 43.000], ["M9", 81.080, 46.500], ["M9", 81.080, 50.000], ["M9", 81.080, 53.500], ["M9", 81.080, 57.000], ["M9", 131.080, 43.000], ["M9", 131.080, 46.500], ["M9", 131.080, 50.000], ["M9", 131.080, 53.500], ["M9", 131.080, 57.000], ["M9", 181.080, 43.000], ["M9", 181.080, 46.500], ["M9", 181.080, 50.000], ["M9", 181.080, 53.500], ["M9", 181.080, 57.000], ["M9", 231.080, 43.000], ["M9", 231.080, 46.500], ["M9", 231.080, 50.000], ["M9", 231.080, 53.500], ["M9", 231.080, 57.000], ["M9", 281.080, 43.000], ["M9", 281.080, 46.500], ["M9", 281.080, 50.000], ["M9", 281.080, 53.500], ["M9", 281.080, 57.000], ["M9", 331.080, 43.000], ["M9", 331.080, 46.500], ["M9", 331.080, 50.000], ["M9", 331.080, 53.500], ["M9", 331.080, 57.000], ["M9", 31.080, 93.000], ["M9", 31.080, 96.500], ["M9", 31.080, 100.000], ["M9", 31.080, 103.500], ["M9", 31.080, 107.000], ["M9", 81.080, 93.000], ["M9", 81.080, 96.500], ["M9", 81.080, 100.000], ["M9", 81.080, 103.500], ["M9", 81.080, 107.000], ["M9", 131.080, 93.000], ["M9", 131.080, 96.500], ["M9", 131.080, 100.000], ["M9", 131.080, 103.500], ["M9", 131.080, 107.000], ["M9", 181.080, 93.000], ["M9", 181.080, 96.500], ["M9", 181.080, 100.000], ["M9", 181.080, 103.500], ["M9", 181.080, 107.000], ["M9", 231.080, 93.000], ["M9", 231.080, 96.500], ["M9", 231.080, 100.000], ["M9", 231.080, 103.500], ["M9", 231.080, 107.000], ["M9", 281.080, 93.000], ["M9", 281.080, 96.500], ["M9", 281.080, 100.000], ["M9", 281.080, 103.500], ["M9", 281.080, 107.000], ["M9", 331.080, 93.000], ["M9", 331.080, 96.500], ["M9", 331.080, 100.000], ["M9", 331.080, 103.500], ["M9", 331.080, 107.000], ["M9", 31.080, 143.000], ["M9", 31.080, 146.500], ["M9", 31.080, 150.000], ["M9", 31.080, 153.500], ["M9", 31.080, 157.000], ["M9", 81.080, 143.000], ["M9", 81.080, 146.500], ["M9", 81.080, 150.000], ["M9", 81.080, 153.500], ["M9", 81.080, 157.000], ["M9", 131.080, 143.000], ["M9", 131.080, 146.500], ["M9", 131.080, 150.000], ["M9", 131.080, 153.500], ["M9", 131.080, 157.000], ["M9", 181.080, 143.000], ["M9", 181.080, 146.500], ["M9", 181.080, 150.000], ["M9", 181.080, 153.500], ["M9", 181.080, 157.000], ["M9", 231.080, 143.000], ["M9", 231.080, 146.500], ["M9", 231.080, 150.000], ["M9", 231.080, 153.500], ["M9", 231.080, 157.000], ["M9", 281.080, 143.000], ["M9", 281.080, 146.500], ["M9", 281.080, 150.000], ["M9", 281.080, 153.500], ["M9", 281.080, 157.000], ["M9", 331.080, 143.000], ["M9", 331.080, 146.500], ["M9", 331.080, 150.000], ["M9", 331.080, 153.500], ["M9", 331.080, 157.000]]
+# 28 VDD and 28 VSS bumps, 5 points on the strap under each
+sources.VDD = [["M9", 12.080, 18.000], ["M9", 12.080, 21.500], ["M9", 12.080, 25.000], ["M9", 12.080, 28.500], ["M9", 12.080, 32.000], ["M9", 62.080, 18.000], ["M9", 62.080, 21.500], ["M9", 62.080, 25.000], ["M9", 62.080, 28.500], ["M9", 62.080, 32.000], ["M9", 112.080, 18.000], ["M9", 112.080, 21.500], ["M9", 112.080, 25.000], ["M9", 112.080, 28.500], ["M9", 112.080, 32.000], ["M9", 162.080, 18.000], ["M9", 162.080, 21.500], ["M9", 162.080, 25.000], ["M9", 162.080, 28.500], ["M9", 162.080, 32.000], ["M9", 212.080, 18.000], ["M9", 212.080, 21.500], ["M9", 212.080, 25.000], ["M9", 212.080, 28.500], ["M9", 212.080, 32.000], ["M9", 262.080, 18.000], ["M9", 262.080, 21.500], ["M9", 262.080, 25.000], ["M9", 262.080, 28.500], ["M9", 262.080, 32.000], ["M9", 312.080, 18.000], ["M9", 312.080, 21.500], ["M9", 312.080, 25.000], ["M9", 312.080, 28.500], ["M9", 312.080, 32.000], ["M9", 12.080, 68.000], ["M9", 12.080, 71.500], ["M9", 12.080, 75.000], ["M9", 12.080, 78.500], ["M9", 12.080, 82.000], ["M9", 62.080, 68.000], ["M9", 62.080, 71.500], ["M9", 62.080, 75.000], ["M9", 62.080, 78.500], ["M9", 62.080, 82.000], ["M9", 112.080, 68.000], ["M9", 112.080, 71.500], ["M9", 112.080, 75.000], ["M9", 112.080, 78.500], ["M9", 112.080, 82.000], ["M9", 162.080, 68.000], ["M9", 162.080, 71.500], ["M9", 162.080, 75.000], ["M9", 162.080, 78.500], ["M9", 162.080, 82.000], ["M9", 212.080, 68.000], ["M9", 212.080, 71.500], ["M9", 212.080, 75.000], ["M9", 212.080, 78.500], ["M9", 212.080, 82.000], ["M9", 262.080, 68.000], ["M9", 262.080, 71.500], ["M9", 262.080, 75.000], ["M9", 262.080, 78.500], ["M9", 262.080, 82.000], ["M9", 312.080, 68.000], ["M9", 312.080, 71.500], ["M9", 312.080, 75.000], ["M9", 312.080, 78.500], ["M9", 312.080, 82.000], ["M9", 12.080, 118.000], ["M9", 12.080, 121.500], ["M9", 12.080, 125.000], ["M9", 12.080, 128.500], ["M9", 12.080, 132.000], ["M9", 62.080, 118.000], ["M9", 62.080, 121.500], ["M9", 62.080, 125.000], ["M9", 62.080, 128.500], ["M9", 62.080, 132.000], ["M9", 112.080, 118.000], ["M9", 112.080, 121.500], ["M9", 112.080, 125.000], ["M9", 112.080, 128.500], ["M9", 112.080, 132.000], ["M9", 162.080, 118.000], ["M9", 162.080, 121.500], ["M9", 162.080, 125.000], ["M9", 162.080, 128.500], ["M9", 162.080, 132.000], ["M9", 212.080, 118.000], ["M9", 212.080, 121.500], ["M9", 212.080, 125.000], ["M9", 212.080, 128.500], ["M9", 212.080, 132.000], ["M9", 262.080, 118.000], ["M9", 262.080, 121.500], ["M9", 262.080, 125.000], ["M9", 262.080, 128.500], ["M9", 262.080, 132.000], ["M9", 312.080, 118.000], ["M9", 312.080, 121.500], ["M9", 312.080, 125.000], ["M9", 312.080, 128.500], ["M9", 312.080, 132.000], ["M9", 12.080, 168.000], ["M9", 12.080, 168.865], ["M9", 12.080, 169.730], ["M9", 12.080, 170.594], ["M9", 12.080, 171.459], ["M9", 62.080, 168.000], ["M9", 62.080, 168.865], ["M9", 62.080, 169.730], ["M9", 62.080, 170.594], ["M9", 62.080, 171.459], ["M9", 112.080, 168.000], ["M9", 112.080, 168.865], ["M9", 112.080, 169.730], ["M9", 112.080, 170.594], ["M9", 112.080, 171.459], ["M9", 162.080, 168.000], ["M9", 162.080, 168.865], ["M9", 162.080, 169.730], ["M9", 162.080, 170.594], ["M9", 162.080, 171.459], ["M9", 212.080, 168.000], ["M9", 212.080, 168.865], ["M9", 212.080, 169.730], ["M9", 212.080, 170.594], ["M9", 212.080, 171.459], ["M9", 262.080, 168.000], ["M9", 262.080, 168.865], ["M9", 262.080, 169.730], ["M9", 262.080, 170.594], ["M9", 262.080, 171.459], ["M9", 312.080, 168.000], ["M9", 312.080, 168.865], ["M9", 312.080, 169.730], ["M9", 312.080, 170.594], ["M9", 312.080, 171.459]]
+sources.VSS = [["M9", 31.080, 1.071], ["M9", 31.080, 2.553], ["M9", 31.080, 4.035], ["M9", 31.080, 5.518], ["M9", 31.080, 7.000], ["M9", 81.080, 1.071], ["M9", 81.080, 2.553], ["M9", 81.080, 4.035], ["M9", 81.080, 5.518], ["M9", 81.080, 7.000], ["M9", 131.080, 1.071], ["M9", 131.080, 2.553], ["M9", 131.080, 4.035], ["M9", 131.080, 5.518], ["M9", 131.080, 7.000], ["M9", 181.080, 1.071], ["M9", 181.080, 2.553], ["M9", 181.080, 4.035], ["M9", 181.080, 5.518], ["M9", 181.080, 7.000], ["M9", 231.080, 1.071], ["M9", 231.080, 2.553], ["M9", 231.080, 4.035], ["M9", 231.080, 5.518], ["M9", 231.080, 7.000], ["M9", 281.080, 1.071], ["M9", 281.080, 2.553], ["M9", 281.080, 4.035], ["M9", 281.080, 5.518], ["M9", 281.080, 7.000], ["M9", 331.080, 1.071], ["M9", 331.080, 2.553], ["M9", 331.080, 4.035], ["M9", 331.080, 5.518], ["M9", 331.080, 7.000], ["M9", 31.080, 43.000], ["M9", 31.080, 46.500], ["M9", 31.080, 50.000], ["M9", 31.080, 53.500], ["M9", 31.080, 57.000], ["M9", 81.080, 43.000], ["M9", 81.080, 46.500], ["M9", 81.080, 50.000], ["M9", 81.080, 53.500], ["M9", 81.080, 57.000], ["M9", 131.080, 43.000], ["M9", 131.080, 46.500], ["M9", 131.080, 50.000], ["M9", 131.080, 53.500], ["M9", 131.080, 57.000], ["M9", 181.080, 43.000], ["M9", 181.080, 46.500], ["M9", 181.080, 50.000], ["M9", 181.080, 53.500], ["M9", 181.080, 57.000], ["M9", 231.080, 43.000], ["M9", 231.080, 46.500], ["M9", 231.080, 50.000], ["M9", 231.080, 53.500], ["M9", 231.080, 57.000], ["M9", 281.080, 43.000], ["M9", 281.080, 46.500], ["M9", 281.080, 50.000], ["M9", 281.080, 53.500], ["M9", 281.080, 57.000], ["M9", 331.080, 43.000], ["M9", 331.080, 46.500], ["M9", 331.080, 50.000], ["M9", 331.080, 53.500], ["M9", 331.080, 57.000], ["M9", 31.080, 93.000], ["M9", 31.080, 96.500], ["M9", 31.080, 100.000], ["M9", 31.080, 103.500], ["M9", 31.080, 107.000], ["M9", 81.080, 93.000], ["M9", 81.080, 96.500], ["M9", 81.080, 100.000], ["M9", 81.080, 103.500], ["M9", 81.080, 107.000], ["M9", 131.080, 93.000], ["M9", 131.080, 96.500], ["M9", 131.080, 100.000], ["M9", 131.080, 103.500], ["M9", 131.080, 107.000], ["M9", 181.080, 93.000], ["M9", 181.080, 96.500], ["M9", 181.080, 100.000], ["M9", 181.080, 103.500], ["M9", 181.080, 107.000], ["M9", 231.080, 93.000], ["M9", 231.080, 96.500], ["M9", 231.080, 100.000], ["M9", 231.080, 103.500], ["M9", 231.080, 107.000], ["M9", 281.080, 93.000], ["M9", 281.080, 96.500], ["M9", 281.080, 100.000], ["M9", 281.080, 103.500], ["M9", 281.080, 107.000], ["M9", 331.080, 93.000], ["M9", 331.080, 96.500], ["M9", 331.080, 100.000], ["M9", 331.080, 103.500], ["M9", 331.080, 107.000], ["M9", 31.080, 143.000], ["M9", 31.080, 146.500], ["M9", 31.080, 150.000], ["M9", 31.080, 153.500], ["M9", 31.080, 157.000], ["M9", 81.080, 143.000], ["M9", 81.080, 146.500], ["M9", 81.080, 150.000], ["M9", 81.080, 153.500], ["M9", 81.080, 157.000], ["M9", 131.080, 143.000], ["M9", 131.080, 146.500], ["M9", 131.080, 150.000], ["M9", 131.080, 153.500], ["M9", 131.080, 157.000], ["M9", 181.080, 143.000], ["M9", 181.080, 146.500], ["M9", 181.080, 150.000], ["M9", 181.080, 153.500], ["M9", 181.080, 157.000], ["M9", 231.080, 143.000], ["M9", 231.080, 146.500], ["M9", 231.080, 150.000], ["M9", 231.080, 153.500], ["M9", 231.080, 157.000], ["M9", 281.080, 143.000], ["M9", 281.080, 146.500], ["M9", 281.080, 150.000], ["M9", 281.080, 153.500], ["M9", 281.080, 157.000], ["M9", 331.080, 143.000], ["M9", 331.080, 146.500], ["M9", 331.080, 150.000], ["M9", 331.080, 153.500], ["M9", 331.080, 157.000]]
 # End of bump feed points
 
 # ------------------------------------------------------------------------------
