@@ -982,6 +982,54 @@ def case_residence_clocks():
 
 
 # -----------------------------------------------------------------------------
+# Case: residence_fan
+# -----------------------------------------------------------------------------
+
+
+def case_residence_fan():
+    case = Case("residence_fan")
+    randomizer  = random.Random(17)
+    first_delay = 560
+    filters = [filter_word([RESIDENCE_ERROR]), filter_word([RESIDENCE_ERROR], 0x2),
+               filter_word([RESIDENCE_ERROR], 0x4), filter_word([RESIDENCE_ERROR], 0x8),
+               filter_word([TIME_ERROR]), filter_word([RESIDENCE_ERROR, TIME_ERROR], 0x1),
+               filter_word([RESIDENCE_ERROR], 0xF, 0), filter_word([RESIDENCE_ERROR], 0xF, 5)]
+    base_registers(case, [0, 5, None, None], topology_word({1: 0, 2: 0, 3: 0}),
+                   [ns(first_delay)] * 4, filters)
+    case.lead_in()
+
+    # Port 0 completes last, so one event gives two or three residence results at once
+    cycle  = 40
+    origin = (EPOCH_SECONDS + 35) * model.BILLION + 150_000_000
+    for index in range(16):
+        domain     = 0 if index % 4 < 2 else 5
+        source     = GM_DOMAIN0 if domain == 0 else GM_DOMAIN1
+        downstream = (1, 2, 3) if index % 2 == 0 else (1, 3)
+        two_step   = index < 8
+        sequence   = sequence_for(domain, source, 0x040 + 0x1C * index + (index & 1))
+        residences = [randomizer.randrange(900, 4_000) for _ in range(3)]
+        errors     = [randomizer.randrange(-25 * NS_SCALE, 25 * NS_SCALE) for _ in range(3)]
+        claims     = [0] + [ns(r) + e for r, e in zip(residences, errors)]
+        captures   = [origin + first_delay] + [origin + first_delay + r for r in residences]
+        if two_step:
+            sync_copies(case, downstream, cycle, cycle + 20, domain, source, sequence, origin,
+                        captures, [ns(6)] * 4, claims)
+            sync_copies(case, (0,), cycle, cycle + 60, domain, source, sequence, origin,
+                        captures, [ns(6)] * 4, claims)
+        else:
+            corrections = [ns(4) + claim for claim in claims]
+            sync_copies(case, downstream, cycle, None, domain, source, sequence, origin,
+                        captures, corrections, None, two_step=False)
+            sync_copies(case, (0,), cycle + 40, None, domain, source, sequence, origin,
+                        captures, corrections, None, two_step=False)
+        cycle  += 120
+        origin += 31_250_000
+
+    case.percentiles = [(0, 0), (0, 500), (0, 999), (2, 500), (5, 750), (7, 500)]
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Case: path_delay
 # -----------------------------------------------------------------------------
 
@@ -1586,6 +1634,7 @@ CASES = {
     "parse_mix":        case_parse_mix,
     "four_port_sync":   case_four_port_sync,
     "residence_clocks": case_residence_clocks,
+    "residence_fan":    case_residence_fan,
     "path_delay":       case_path_delay,
     "same_set":         case_same_set,
     "pairing_rules":    case_pairing_rules,

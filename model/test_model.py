@@ -70,6 +70,29 @@ def test_one_step_clock_gives_zero_residence_error():
     assert results == [model.Result(RESIDENCE_ERROR, 0, 3, 0)]
 
 
+def test_upstream_copy_last_gives_every_residence_at_once():
+    # Ports 1 to 3 behind port 0, whose copy arrives last and again later
+    config = model.Config()
+    config.write(0x0003, 0x8382_8100)
+    lanes = model.Lanes(config)
+    results = results_of(lanes, [
+        record(SYNC, 1, 501_000, ns(15) + ns(1_000) + ns(2)),
+        record(SYNC, 2, 502_000, ns(15) + ns(2_000) - ns(3)),
+        record(SYNC, 3, 503_000, ns(15) + ns(3_000)),
+    ])
+    assert results == []
+    assert lanes.process(record(SYNC, 0, 500_000, ns(15))).results == [
+        model.Result(RESIDENCE_ERROR, 0, 1, ns(2)),
+        model.Result(RESIDENCE_ERROR, 0, 2, ns(-3)),
+        model.Result(RESIDENCE_ERROR, 0, 3, 0),
+    ]
+    assert lanes.process(record(SYNC, 0, 500_010, ns(15))).results == [
+        model.Result(RESIDENCE_ERROR, 0, 1, ns(12)),
+        model.Result(RESIDENCE_ERROR, 0, 2, ns(7)),
+        model.Result(RESIDENCE_ERROR, 0, 3, ns(10)),
+    ]
+
+
 # -----------------------------------------------------------------------------
 # Path delay behind a one-step clock
 # -----------------------------------------------------------------------------
