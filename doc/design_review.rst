@@ -114,6 +114,20 @@ LW-4   ``rpt_tvalid`` stayed offered for one more      major     The sender also
 LW-5   A completion in a looped topology can give a    minor     The result is dropped and counted             drops run (result_dropped)
        fourth residence error beside a time error,               ``result_dropped``, as section 2.7 of the
        more than the arithmetic's two passes carry.              specification states.
+LW-6   The crossbar arbiter set one bit of its choice  major     Each port's round-robin place is computed     sign-off RTL check, all bench
+       at a computed index, so a reader that needs               with fixed indices, so every bit is written   runs (run record "First whole
+       every bit written on every path inferred a                on every path.                                sign-off run")
+       latch and stopped.
+LW-7   Scan inputs at the end of long chain hops       major     A repair stage on the extracted routed        sign-off electrical check,
+       reached 830 ps of slew against the 320 ps                 wires fixes slew and setup and routes the     ``reports/12_eco.txt``
+       limit, which placement estimates had missed.              changed nets again.
+LW-8   The M4 wire on the first data pin of a south    minor     The two rows of banks stand 1.08 um apart.    router check after the repair
+       histogram bank, 48 nm below its edge, broke                                                             stage, sign-off routing check
+       spacing to the abutted north bank.
+LW-9   With each rail's M9 straps 12.5 um from the     major     The two straps of an M9 pair stand 6 um       ``scripts/bump_sources.py``,
+       other's, a VSS bump half a bump pitch from a              apart and each bump lands midway in a pair,   sign-off IR check fed at the
+       VDD bump covers no VSS strap, so the rail                 3 um from a strap of its own net.             bumps
+       cannot be fed where its bump stands.
 =====  ==============================================  ========  ============================================  ==============================
 
 2. Coverage so far

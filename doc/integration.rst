@@ -151,17 +151,17 @@ The main figures of the three models are listed below, at a clock slew of
 =========================================  ========  ========  ========
 Figure                                     SS        TT        FF
 =========================================  ========  ========  ========
-``clk_core`` insertion delay, min to max   465-646   335-440   257-322
-``clk_host`` insertion delay, min to max   225-271   164-190   128-146
-``clk_core`` minimum period                632       571       564
-``clk_core`` worst clock-to-output         703       489       365
-``clk_host`` worst clock-to-output         481       332       246
+``clk_core`` insertion delay, min to max   422-555   301-384   231-288
+``clk_host`` insertion delay, min to max   250-295   184-210   144-163
+``clk_core`` minimum period                624       455       406
+``clk_core`` worst clock-to-output         661       459       342
+``clk_host`` worst clock-to-output         501       348       261
 =========================================  ========  ========  ========
 
-All figures are in ps, from the views of commit 82f3055. The worst
+All figures are in ps, from the views of commit de909f6. The worst
 ``clk_core`` output is ``scan_out[13]``, whose delay counts from the clock
 port and so holds the insertion delay. The slow model's minimum period of
-632 ps meets the 640 ps target.
+624 ps meets the 640 ps target.
 
 7.3 Netlist and parasitics
 --------------------------

@@ -6,9 +6,11 @@ Power of the three workloads on the routed layout
 ======
 
 The power figures in this record come from the routed layout of commit
-82f3055, with its database, routed netlist and extracted wires. The run times
-of section 5 were taken on the earlier layout of commit a48cb13, whose shares
-were 9.9% (idle) and 15.3% (partial load).
+de909f6, with its database, routed netlist and extracted wires. The run times
+of section 5 were taken on the earlier layout of commit a48cb13. The shares
+were 9.9% and 15.3% (idle, partial load) there, and 10.3% and 15.6% on the
+layout of commit 82f3055, before the scan chain order was mended; the fewer
+scan wires since then cut full-load power more than idle.
 
 ``make sram_rates`` runs the full-load testbench run (``workload``) on the RTL.
 The SRAM enable checks bound into the macro wrappers count each macro's reads
@@ -68,26 +70,26 @@ groups, which is the total less the macros.
 ==============  ================  ===========  ==========  ==============  =======
 Workload        Std cells (mW)    Macros (mW)  Total (mW)  Share of full   Limit
 ==============  ================  ===========  ==========  ==============  =======
-Full load       68.82             51.73        120.55
-Idle            7.06              3.10         10.16       10.3%           15%
-Partial load    10.75             3.25         14.00       15.6%           35%
+Full load       59.18             51.69        110.87
+Idle            7.52              3.10         10.62       12.7%           15%
+Partial load    10.82             3.25         14.07       18.3%           35%
 ==============  ================  ===========  ==========  ==============  =======
 
 Both shares meet the targets of the Spoonbill-PTPM specification, section 10.
-At full load the standard cells split into 22.1 mW sequential, 23.3 mW
+At full load the standard cells split into 21.5 mW sequential, 14.3 mW
 combinational and 23.4 mW clock network. The macro column is the Liberty power
 at the simulated activity, and 3.09 mW of it is leakage. The full-load report
 reads as follows.
 
 ::
 
-  annotated_pins    554997
+  annotated_pins    511510
   unannotated_pins  0
-  Sequential           1.9132e-02 2.9414e-03 2.2953e-05 2.2096e-02  18.3%
-  Combinational        5.8033e-03 1.7236e-02 2.4753e-04 2.3286e-02  19.3%
-  Clock                1.0571e-02 1.2861e-02 3.2890e-06 2.3435e-02  19.4%
-  Macro                4.8326e-02 3.1345e-04 3.0936e-03 5.1733e-02  42.9%
-  Total                8.3832e-02 3.3352e-02 3.3674e-03 1.2055e-01 100.0%
+  Sequential           1.9103e-02 2.3955e-03 2.2969e-05 2.1521e-02  19.4%
+  Combinational        4.6871e-03 9.4280e-03 1.5562e-04 1.4271e-02  12.9%
+  Clock                1.1371e-02 1.2018e-02 3.2920e-06 2.3391e-02  21.1%
+  Macro                4.8326e-02 2.6839e-04 3.0936e-03 5.1688e-02  46.6%
+  Total                8.3486e-02 2.4109e-02 3.2755e-03 1.1087e-01 100.0%
 
 4. SRAM access rates
 ====================
