@@ -532,8 +532,14 @@ Every flip-flop is a scan flip-flop, which costs about 18 ps per path. There
 are 16 chains. Chains 0 to 14 hold ``clk_core`` flip-flops and chain 15 holds
 the ``clk_host`` ones, so no chain crosses a clock. No chain ends on a
 synchronizer's first stage. Chains are stitched in layout by placement order,
-and ``scan_out`` is tied low in the RTL until then. The core chains are
-balanced to within one flip-flop. The layout run gives their lengths.
+and ``scan_out`` is tied low in the RTL until then. The core flip-flops are
+cut into 15 strips of equal count from west to east, and each chain runs north
+through the west half of its strip and back south through the east half, row
+band by row band (2.16 um), so that both its ends lie at the south edge. The
+core chains hold 1,844 flip-flops each and the host chain 670. A hop longer
+than 40 um (a chain's tail, or a crossing of a macro) gets a repeater every
+40 um, 136 in all. The ``SE`` pin of every scan flip-flop follows
+``scan_en`` through non-inverting buffers only, which the chain check traces.
 
 5. Memories
 ===========
@@ -725,7 +731,10 @@ The capture inputs have a minimum input delay of 0 at the mean clock arrival,
 so a capture register clocked late needs hold cells on every input bit. The
 tree step therefore moves each capture leaf gate to an earlier tree net, so
 that its registers lead the mean by up to 35 ps at the fast corner, less where
-the gate's raw ``tvalid`` enable would lose its setup margin.
+the gate's raw ``tvalid`` enable would lose its setup margin. A gate hangs on
+a net at most 80 um away, and every tree net that takes a moved gate has its
+driver sized up until its loads see at most 60 ps of slew at the slow corner,
+which keeps each clock pin under sign-off's 60 ps at the typical corner.
 
 Each SRAM clock pin, after its own gate, is fed about 60 ps ahead of the
 registers at its pins at the slow corner, which is about 30 ps at the fast
@@ -998,22 +1007,33 @@ and fanout, placement, routing, antennas, the power grid, static IR drop, DRC
 and LVS. The project's own scripts cover the rest, listed below.
 
 =========================================  ===============================================  ==========================
-Check                                      Pass condition                                   State
+Check                                      Pass condition                                   Command
 =========================================  ===============================================  ==========================
-Scan shift simulation                      every chain shifts a pattern from ``scan_in``    ``make scan_shift`` on the
-                                           to ``scan_out``                                  placed netlist, pass
-Four-state simulation after reset          no control output unknown                        ``make four_state``, pass
-SRAM enables                               no enable in idle, known address on access       ``make sram_enables``, pass
-Clock-gating share                         at least 92% of flip-flops behind a gate         97.5%, pass
-SLVT share                                 at most 32% of cells                             9.7% after the tree, pass
-Power figures                              idle and partial load within section 10          not run, needs routing
-Floorplan                                  outline, utilization, keep-outs, pin side and    pass on the placed DEF
-                                           order, macro orientation, chains, layers
-Flow slack                                 no negative slack that the pending list lacks    pass through the tree
+Scan shift simulation                      every chain shifts a pattern from ``scan_in``    ``make scan_shift``
+                                           to ``scan_out``
+Four-state simulation after reset          no control output unknown                        ``make four_state``
+SRAM enables                               no enable in idle, known address on access       ``make sram_enables``
+Clock-gating share                         at least 92% of flip-flops behind a gate         ``scripts/gating_share.py``
+SLVT share                                 at most 32% of cells                             ``scripts/slvt_share.py``
+Workload power                             idle and partial load within section 10          ``make power``
+Floorplan and chains                       outline, utilization, keep-outs, pin side and    ``scripts/check_floorplan.py``
+                                           order, macro orientation, layers, chains, scan
+                                           enables
+Flow slack and router violations           nothing negative or left that the pending list   ``scripts/check_slack.py``,
+                                           lacks                                            ``scripts/check_route.py``
+Bump feed points                           every bump covers a strap of its net, and the    ``scripts/bump_sources.py``
+                                           configuration's points equal the DEF's
+Hand-off views                             every port in each view, fast < typical < slow   ``make check_views``
+Equivalence of the routed netlist          the routed netlist equals the synthesized one    ``make equiv``
+                                           and the RTL, with ``scan_en`` at 0
 =========================================  ===============================================  ==========================
 
+CI runs every check above on each commit, and the README gives their results.
 Each was seen to fail once on a bad input: the four-state runs on a report
-sender without the reset of ``rpt_tlast``, the SRAM check with its idle flag
+sender without the reset of ``rpt_tlast``, the scan enable trace on a DEF
+with one ``SE`` pin cut, the bump check on the earlier M9 grid, the view check
+on a slow model copied over the fast one, the power check on a mislabelled
+report, the equivalence proof on a netlist with one gate changed, the SRAM check with its idle flag
 held high in the workload run, the shares and the slack check on doctored
 summaries, the floorplan check on a layout with a rotated lane macro, a pin
 on M6 and a chain ending on a synchronizer, and the scan shift simulation on a
@@ -1023,8 +1043,22 @@ the chain list.
 12. RTL freeze
 ==============
 
-RTL freeze is not yet declared. At freeze the RTL, ``LANES`` and the outline are
-fixed, and the outline joins the sign-off limits. Freeze needs every testbench
-run and both Murphi models to pass and the paths of section 9 to close in placed
-timing. Until then the outline and region sizes of section 6 are the first
-guess, and the flow derives them from each synthesis.
+RTL freeze is declared at commit c9866ec, the last RTL change, which the
+first whole sign-off run called for (run record "First whole sign-off run").
+From freeze on, the RTL, ``LANES`` = 2 and the outline are fixed, and a later
+RTL change needs a reason from a report, a review finding or a failing test.
+The freeze synthesis gives 102,588 cells, 24 of them macros, and 28,338
+registers. The fixed outline is listed below.
+
+===========================  =====================  ===============
+Item                         Size (um)              Area (um2)
+===========================  =====================  ===============
+Core, 631 rows, 6,310 sites  340.74 x 170.37        58,051.9
+Die, 1.08 um margin          342.90 x 172.53        59,160.5
+===========================  =====================  ===============
+
+The starting utilization, the macros and the standard cells with scan flops
+over the core, is 62.0%.
+
+At freeze every testbench run, both Murphi models, sign-off's RTL and
+equivalence checks and the placed timing of section 9 pass.

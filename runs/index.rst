@@ -24,14 +24,19 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 11    resized, clock tree       8326e79     clock tree       +11.4 ps    0           +6.6 ps     n/a                 n/a         20,709 um2    Routing the resized
 12    resized, routed           a48cb13     detailed route   -19.7 ps    -115.5 ps   +5.5 ps     none, 55.6% used    2           21,534 um2    Routing the resized
 13    sign-off timing, layout   a48cb13     detailed route   -240 ps     -3.17 ns    met         n/a                 n/a         21,534 um2    Sign-off timing and layout
+14    whole sign-off, first     a48cb13     sign-off         -0.9 ps     -1.1 ps     met         n/a                 pass        21,534 um2    First whole sign-off run
+15    repair stage, layout A    82f3055     detailed route   +2.6 ps     0           +9.2 ps     none                0           21,685 um2    Repair stage, scan order
+16    whole sign-off, second    82f3055     sign-off         -2.3 ps     -17.5 ps    met         n/a                 n/a         21,685 um2    Repair stage, scan order
+17    scan order, layout B      ebb65b6     detailed route   0.0 ps      0           +5.9 ps     none                0           20,311 um2    Repair stage, scan order
+18    clock slew, layout C      de909f6     detailed route   +13.3 ps    0           +8.2 ps     none                0           20,298 um2    Repair stage, scan order
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
-Run 13 is sign-off's own timing of the routed layout, whose failing endpoints
-are all scan inputs. Figures marked * are the synthesis estimate of the layout with ideal clocks.
+Runs 13, 14 and 16 give sign-off's own timing of the routed layout; the
+failing endpoints of run 13 are all scan inputs. Figures marked * are the synthesis estimate of the layout with ideal clocks.
 Every figure rests on the typical-only SRAM timing views derated by 10%, so
 paths through the macros are estimates.
 
 The mutation runs are recorded in "First mutation run". ``layout.png`` is the
-routed design of run 12, drawn by ``scripts/layout_picture.py`` with its
+routed design of run 18, drawn by ``scripts/layout_picture.py`` with its
 registers coloured by unit, and ``routed_metal.png`` shows its signal metal
 from the GDS.
