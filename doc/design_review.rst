@@ -133,14 +133,16 @@ LW-9   With each rail's M9 straps 12.5 um from the     major     The two straps 
 2. Coverage so far
 ==================
 
-The tests and runs named above stand as follows at commit ea78ad6 and flow
-commit 2606f86. Every testbench run named passes under sign-off's bench check,
-both Murphi models pass, the four-state simulation of the idle and reset runs
-passes, and the SRAM enable check binds into every wrapper and passes in the
-idle and workload runs. Sign-off's gate-level simulation ran on the synthesized
-and the placed netlists, and every run passed from three random starts and
-from all ones (DR-1, SR-1), as the run record "Logic checks on the placed
-layout" shows. Its power and IR checks (DR-11) and its fast-corner hold at the
-macro pins after routing (DR-12) have not run, because the layout is not
-routed. The flow's clock-tree stage meets hold at the fast
-corner (+6.5 ps), which is only a guide until sign-off runs.
+The tests and runs named above stand as follows. Every testbench run passes
+under sign-off's bench check, both Murphi models pass (``make model``, run
+again after the RTL freeze), the four-state simulation of the idle and reset
+runs passes, and the SRAM enable check binds into every wrapper and passes in
+the idle and workload runs. The whole sign-off run on the frozen layout of
+commit de909f6 (run record "Whole sign-off run on the frozen layout") passed
+every design check. Its gate-level simulation passed every run on the
+synthesized and routed netlists from three random starts and from all ones
+(DR-1, SR-1), its power and IR checks ran on the full-load activity with each
+macro's access-rate power (DR-11), and hold at the fast corner, macro inputs
+included, met by +5.7 ps (DR-12). The later findings LW-6 to LW-9 are covered
+by the RTL, electrical, routing and IR checks of that run and by
+``scripts/bump_sources.py`` in CI.

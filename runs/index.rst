@@ -29,6 +29,7 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 16    whole sign-off, second    82f3055     sign-off         -2.3 ps     -17.5 ps    met         n/a                 n/a         21,685 um2    Repair stage, scan order
 17    scan order, layout B      ebb65b6     detailed route   0.0 ps      0           +5.9 ps     none                0           20,311 um2    Repair stage, scan order
 18    clock slew, layout C      de909f6     detailed route   +13.3 ps    0           +8.2 ps     none                0           20,298 um2    Repair stage, scan order
+19    whole sign-off, frozen    de909f6     sign-off         +15.1 ps    0           +5.7 ps     n/a                 pass        20,298 um2    Whole sign-off, frozen
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
 Runs 13, 14 and 16 give sign-off's own timing of the routed layout; the

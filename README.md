@@ -11,14 +11,14 @@ asynchronous clock. The block is one flat level, `ptpm`, on ASAP7 at
 
 ![Routed layout, registers coloured by unit](runs/layout.png)
 
-**Status: not signed off.** The RTL, testbench, models and constraints are
-complete at full size with two lanes. The layout is placed, scan-stitched,
-clock-tree synthesized and routed to a GDS on the resized floorplan, with two
-router spacing markers and -19.7 ps of routed setup slack left
-(`runs/routing_resized.rst`). The whole sign-off run, the hand-off views, the
-equivalence proof of the routed netlist, the power figures and IR are open,
-and RTL freeze is not declared. The figures below come from commit a48cb13
-(layout) and commit ea78ad6 (testbench), as the named runs say.
+**Status: not signed off.** RTL freeze is declared at commit c9866ec with the
+outline fixed (section 12 of the specification). The block is placed,
+scan-stitched, clock-tree synthesized, routed, repaired on its extracted wires
+and merged to a GDS, and its hand-off views build by `make views`. The whole
+sign-off run in both modes on the layout of commit de909f6 is recorded in
+`runs/signoff_whole_frozen.rst`; the items it left open are listed at the end
+of this page and in `signoff/pending`. The figures below come from that
+layout and that run unless a row names another source.
 
 ## Targets and results
 
@@ -27,29 +27,30 @@ below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 640 ps | 0 ps | -19.7 ps routed and extracted (flow report), +11.4 ps after the tree | `runs/index.rst` runs 11, 12 |
-| Hold at FF | 0 ps | +5.5 ps routed, +6.6 ps after the tree | runs 11, 12 |
-| Router violations | 0 | 2 (M4 spacing at two histogram bank pins) | run 12 |
+| Setup at SS, 0.63 V, 100 C, 640 ps | 0 ps | +15.1 ps (sign-off, functional mode); +13.3 ps in the flow's report | sign-off run 19, flow run 18 |
+| Hold at FF | 0 ps | +5.7 ps (sign-off, both modes) | run 19 |
+| Router violations | 0 | 0; sign-off's routing check passes | run 19 |
 | Full-load event rate | at least 1,350 M/s | 1,350.4 M/s | bench `workload` |
 | Dropped events at full load | 0 | 0 | bench `workload` |
-| Size | about 86,000 placed cells | 101,826 synthesized, 150,469 routed (two lanes) | run 12, `runs/trial_synthesis.rst` |
+| Size | about 86,000 placed cells | 102,588 synthesized, 128,497 routed (two lanes) | freeze synthesis, run 18 |
 | SRAM macros | 28 planned | 24 (two lanes) | `runs/trial_synthesis.rst` |
-| Starting utilization, outline | 62%, 2:1 | 62.0%, 340.2 x 170.1 um core | run 12 |
-| SLVT share | at most 32% | 12.7% of routed cells | run 12 |
-| Flip-flops behind clock gates | at least 92% | 97.5% of the synthesized netlist | `scripts/gating_share.py` |
-| Scan chains | 16, none crossing a clock | 15 x 1,844 and 1 x 670 flops, each shifts its pattern | `make scan_shift`, `scripts/check_floorplan.py --chains` |
-| SRAM enables only on access | none in idle | none in the 6,000-cycle idle window; every access has a known address | `make sram_enables`, bench `idle` and `workload` |
-| Standard-cell power, idle / partial load | 15% / 35% of full load | not measured | open |
-| Static IR drop at full load | at most 2.4% | 0.94% VDD, 0.79% VSS, an estimate fed at the M9 pins without the macros' access-rate power | `runs/signoff_routed_partial.rst` |
-| Bench on gate-level netlists, random and all-ones starts | every run passes | 22 of 22 on the synthesized and placed netlists | `runs/logic_on_placed.rst` |
-| Structure and clock-domain crossings | sign-off checks pass | pass on the placed netlist | `runs/logic_on_placed.rst` |
-| Line and branch coverage | 90% | 98.2%, 98.0% | sign-off coverage, commit ea78ad6 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30, 17 of 20 | `runs/mutants_first.rst` |
-| Sign-off timing and layout on the routed DEF | pass | placement, grid, macros, parasitics, corners, power and IR pass; slack and slew fail on scan-input paths only | `runs/signoff_routed_partial.rst` |
-| Sign-off | SIGNOFF PASS | not run in full | open |
+| Starting utilization, outline | 62%, 2:1 | 62.0%; core 340.74 x 170.37 um, die 342.90 x 172.53 um (59,160.5 um2) | freeze synthesis |
+| SLVT share | at most 32% | 11.0% of routed cells | `scripts/slvt_share.py`, run 18 |
+| Flip-flops behind clock gates | at least 92% | 97.5% | `scripts/gating_share.py` |
+| Scan chains | 16, none crossing a clock | 15 x 1,844 and 1 x 670 flip-flops, each shifts its pattern | `make scan_shift`, `scripts/check_floorplan.py --chains` |
+| Clock-pin slew at TT | at most 60 ps | 50.3 ps worst (flow's clock report) | run 18 |
+| SRAM enables only on access | none in idle | none in the idle window; every access has a known address | `make sram_enables` |
+| Standard-cell power, idle / partial load | 15% / 35% of full load | 12.7% / 18.3% (7.52 and 10.82 mW against 59.18 mW, TT) | `make power`, `runs/power_workloads.rst` |
+| Static IR drop at full load | at most 2.4% | 2.15% VDD, 2.38% VSS, fed at 28 bumps a rail with access-rate macro power | run 19 |
+| Bench on gate-level netlists | every run passes | 22 of 22, synthesized and routed netlists, random and all-ones starts | run 19 |
+| Equivalence | proven | routed netlist equal to the synthesized one and to the RTL (`make equiv`); sign-off's equiv and RTL checks pass | run 19, CI |
+| Line and branch coverage | 90% | 98.5% lines, 98.5% branches | CI at commit 70e3185 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30, 20 of 20 (29 of 30 and 17 of 20 in run 19, on the bench before the four new tests) | CI at commit 70e3185, run 19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, 5 have nothing to judge, and only `record` fails, because no run with `--record` has written `runs/signoff.csv` yet | run 19, `runs/signoff_whole_frozen.rst` |
 
 All timing and power figures rest on the SRAMs' typical-only views derated by
-10%, so they are estimates.
+10%, so paths and power through the macros are estimates. The level is flat,
+so there is no hierarchy to time flat.
 
 ## Repository
 
@@ -85,34 +86,45 @@ It runs `scripts/check.sh`, which prints one verdict a step and a closing
 count. The steps are the model's self-checks, a comparison of the committed
 test cases with a fresh generation, `signoff run signoff/ptpm.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation of the reset
-runs, the SRAM enable checks, the flow at full size through routing to the
-GDS, the floorplan and scan-chain checks of the placed and routed DEFs,
+runs, the SRAM enable checks, the flow at full size through routing, the
+repair stage and the GDS, the equivalence proof of the routed netlist, the
+floorplan, scan-chain and scan-enable checks of the placed and routed DEFs,
 placed, clock-tree and routed slack and the router's violations against
-`signoff/pending`, the scan shift simulation of the placed netlist, the
+`signoff/pending`, the bump feed points, the hand-off views, the workload
+power ratios, the scan shift simulation of the placed netlist, the
 clock-gating and SLVT shares, and sign-off's early check of the placed DEF.
-A full run from a fresh clone took 18 minutes on 15 cores. `make model` runs the Murphi models outside CI (about four
-minutes).
+A full run from a fresh clone took 18 minutes on 15 cores. `make
+model` runs the Murphi models outside CI (about four minutes), and the whole
+sign-off run (`signoff run signoff/ptpm.toml`) takes about 127
+minutes with `-j 5` and up to 30 GB of memory.
 
 ## Closed and open
 
-Closed, at the commits named above: the specification and interface, the
-design review table, the reference model and both Murphi models, the full
-RTL with its 24 macros, the testbench with eleven runs passing on RTL and on
-gate-level netlists, coverage and mutants over their limits, both constraint
-sets, sign-off's structure and crossing checks on the placed netlist, and the
-flow through placement, scan stitching, the clock tree and routing to a GDS,
-with every chain shifting its pattern in simulation.
+Closed: the specification and interface, the design review table, the
+reference model and both Murphi models, the frozen RTL with its 24 macros,
+the testbench with eleven runs passing on RTL and gate-level netlists, both
+constraint sets, the flow through scan stitching, the clock tree, routing and
+the repair stage to a GDS with no router violation, the hand-off views (GDS,
+LEF, Liberty for three corners, netlist, SPEF, SDC), the power of the three
+workloads, the bump-fed IR drop, and the equivalence proof of the routed
+netlist in CI.
 
 Open:
 
-- Two router spacing markers at histogram bank pins and -19.7 ps of routed
-  setup slack in the flow's report, both in `signoff/pending`; an ECO stage on
-  the routed database is the next step.
-- Sign-off times the scan inputs in the functional mode (-240 ps, 55
-  endpoints) and finds 105 scan-input pins over the slew limit. The
-  functional constraints need a false path to the scan inputs, and long chain
-  hops need buffers.
-- The whole sign-off run in both modes, the LEF, Liberty, netlist and SPEF
-  views, and the equivalence proof of the routed netlist.
-- The power figures of the three workloads and the static IR drop.
-- RTL freeze and the fixed outline.
+- Sign-off's `record` check: a whole run with `--record` must write
+  `runs/signoff.csv`, and that file must be committed. Every other check of
+  run 19 passed, so that run is the step left to `SIGNOFF PASS`. It stands in
+  `signoff/pending`.
+- Run 19 judged the bench before the four tests that catch its mutant
+  survivors; CI's mutation check on the later bench catches all 30 and 20.
+- Margins are small in two places: the VSS drop is 2.38% against 2.4%, and
+  hold at the fast corner is +5.7 ps.
+- Sign-off's RTL check rests 49 of 88,804 compare points (the percentile
+  adder) on random runs; the project's own equivalence proof covers them in
+  full. Its first RTL reader needs more than the machine's free memory and
+  was stopped each time, so the check passed on its second reader.
+- The SRAMs have typical-only timing views and no layout, so paths, power
+  and IR through them are estimates.
+- At two lanes the block has 24 SRAM macros, not the 28 planned, and 128,497
+  routed cells against the estimate of about 86,000 (run record "Trial
+  synthesis").
