@@ -145,4 +145,8 @@ synthesized and routed netlists from three random starts and from all ones
 macro's access-rate power (DR-11), and hold at the fast corner, macro inputs
 included, met by +5.7 ps (DR-12). The later findings LW-6 to LW-9 are covered
 by the RTL, electrical, routing and IR checks of that run and by
-``scripts/bump_sources.py`` in CI.
+``scripts/bump_sources.py`` in CI. The two later whole runs on the same layout
+(run record "Recorded and passing sign-off runs") repeated these results;
+the second of them ended in ``SIGNOFF PASS``, with its mutation check
+catching 30 of 30 mutants and 20 of 20 control mutants on the current
+bench.

@@ -6,10 +6,10 @@ Spoonbill-PTPM integration notes
 ========
 
 ``ptpm`` is to be handed over as one flat, routed and scan-inserted block on
-ASAP7, built with ``LANES`` = 2 and 24 SRAM macros. It is not routed yet, so
-no views exist for integration. The run table states how far the layout has
-gone. It sits beside
-the MAC subsystem, which drives its four capture buses, and reaches the host
+ASAP7, built with ``LANES`` = 2 and 24 SRAM macros, on a die of 342.90 by
+172.53 um. Its layout is routed and merged to a GDS, and the views of section
+7 are written from it. The run table states the sign-off runs made on it. It
+sits beside the MAC subsystem, which drives its four capture buses, and reaches the host
 through two 64-bit AXI4-Stream interfaces. Function, ports and registers are
 given in the Spoonbill-PTPM specification and interface documents.
 
@@ -76,9 +76,22 @@ The block takes one supply pair, VDD and VSS. Its bumps lie over the block on a
 50 um grid for each net, with VSS offset by half a pitch in both directions, and
 land on the block's M9 straps. The static IR drop inside the block is held to
 3% per rail at 1.25 times full-load power, measured from the bumps. Package and
-bump drop come on top of that and belong to the parent's budget. The power
-figures for the three workloads, and the IR result, will come from the
-sign-off runs. Those that rest on the typical-only SRAM views are estimates.
+bump drop come on top of that and belong to the parent's budget.
+
+The figures measured on the routed layout are listed below. Those that rest
+on the typical-only SRAM views are estimates.
+
+==========================================  ======================================  ===========================
+Figure                                      Value                                   Run
+==========================================  ======================================  ===========================
+Power at full load, TT, block total         82.36 mW, of which SRAMs 58.19 mW       sign-off run 20
+Standard-cell power, full, idle, partial    59.18, 7.52 and 10.82 mW (TT)           ``make power``, run 18
+Static IR drop at full load                 2.15% VDD, 2.38% VSS (limit 2.4%)       sign-off run 20
+==========================================  ======================================  ===========================
+
+The IR figures are fed at 28 bumps a rail, each over its landing on the M9
+straps, with each SRAM's power scaled by its access rate in the full-load
+workload.
 
 6. Test
 =======
