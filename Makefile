@@ -24,7 +24,7 @@ export BUILD THREADS
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route gds final check_floorplan check_chains four_state sram_enables check model clean FORCE
+.PHONY: synth floorplan place cts route gds final check_floorplan check_chains four_state sram_enables check signoff model clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/7_scan.odb
@@ -78,6 +78,10 @@ sram_enables: $(BUILD)/sram_enables/files.f
 # The landing checks, as CI runs them
 check:
 	scripts/check.sh
+
+# The same checks with the whole sign-off run in place of its subsets
+signoff:
+	scripts/check.sh --whole
 
 clean:
 	rm -rf $(BUILD)

@@ -6,6 +6,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# With --whole the command's subset run gives way to its whole run, at the end
+whole=0
+if [ "${1:-}" = "--whole" ]; then
+  whole=1
+fi
+
 passed=0
 failed=0
 failures=()
@@ -29,8 +35,10 @@ step model_self_test python3 model/test_model.py
 step cases_current   scripts/cases_current.sh
 
 # Sources, bench, coverage and mutants
-step signoff_function signoff run signoff/ptpm.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" \
-  --out build/signoff/ci_function -j 8
+if [ "$whole" -eq 0 ]; then
+  step signoff_function signoff run signoff/ptpm.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" \
+    --out build/signoff/ci_function -j 8
+fi
 step four_state make four_state
 step sram_enables make sram_enables
 
@@ -53,6 +61,17 @@ step gating_share    python3 scripts/gating_share.py build/ptpm/1_synth.v
 step slvt_share      python3 scripts/slvt_share.py build/ptpm/reports/13_final_summary.txt
 step signoff_early   signoff run signoff/ptpm.toml --early build/ptpm/9_detail_place.def \
   --out build/signoff/ci_early -j 8
+
+# Whole sign-off, signed off only on a SIGNOFF PASS line
+whole_signoff() {
+  mkdir -p build/signoff
+  signoff run signoff/ptpm.toml -j "${SIGNOFF_JOBS:-5}" ${SIGNOFF_ARGS:-} | tee build/signoff/ptpm.log \
+    && tail -1 build/signoff/ptpm.log | grep -q '^SIGNOFF PASS'
+}
+
+if [ "$whole" -eq 1 ]; then
+  step signoff_whole whole_signoff
+fi
 
 echo
 for name in "${failures[@]}"; do
