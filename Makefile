@@ -31,7 +31,8 @@ floorplan: $(BUILD)/7_scan.odb
 place:     $(BUILD)/9_detail_place.odb $(BUILD)/reports/9_place_summary.txt
 cts:       $(BUILD)/10_cts.odb $(BUILD)/reports/10_cts_clocks.txt
 route:     $(BUILD)/12_eco.odb
-gds:       $(BUILD)/final.gds $(BUILD)/reports/final.png $(BUILD)/reports/13_final_clocks.txt
+gds:       $(BUILD)/final.gds $(BUILD)/reports/final.png $(BUILD)/reports/13_final_clocks.txt \
+           $(BUILD)/reports/13_final_clocks_shift.txt
 final:     gds
 model:
 
@@ -246,6 +247,12 @@ $(STAMPS)/13_final_clocks.sum: $(BUILD)/final.def flow/clock_report.tcl $(SDC) $
 
 $(BUILD)/reports/13_final_clocks.txt: $(STAMPS)/13_final_clocks.sum
 	$(call layout,clock_report,13_final_clocks,STAGE=13_final)
+
+$(STAMPS)/13_final_clocks_shift.sum: $(BUILD)/final.def flow/clock_report.tcl constraints/ptpm_shift.sdc $(FLOW_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/reports/13_final_clocks_shift.txt: $(STAMPS)/13_final_clocks_shift.sum
+	$(call layout,clock_report,13_final_clocks_shift,STAGE=13_final MODE=shift)
 
 $(STAMPS)/final_gds.sum: $(BUILD)/final.def flow/stream.py FORCE
 	$(stamp)

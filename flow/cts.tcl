@@ -22,8 +22,9 @@ set_wire_rc -clock -layer M5
 # The tree builder would balance the SRAM clocks against the registers. Their
 # gates leave the tree here and are hung back on it early once it is built.
 # An ICGx2 takes over 100 ps to drive a macro clock pin at the slow corner,
-# more than the lead itself, so these gates become SLVT ICGx4.
-set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# more than the lead itself, and an ICGx4 left the routed macro clock pins at
+# 70 to 75 ps, over the tree's limit, so these gates become SLVT ICGx5.
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -53,6 +53,8 @@ step placed_slack    python3 scripts/check_slack.py --stage placed --checks setu
 step cts_slack       python3 scripts/check_slack.py --stage cts build/ptpm/reports/10_cts_summary.txt
 step routed_slack    python3 scripts/check_slack.py --stage routed build/ptpm/reports/13_final_summary.txt
 step router_drc      python3 scripts/check_route.py build/ptpm/reports/12_eco.txt
+step clock_slew      python3 scripts/check_clocks.py build/ptpm/reports/13_final_clocks.txt \
+  build/ptpm/reports/13_final_clocks_shift.txt
 step bump_sources    python3 scripts/bump_sources.py build/ptpm/final.def --check signoff/ptpm.toml
 step views           make check_views THREADS=4 -j 4
 step power_ratios    make power THREADS=4 -j 3
