@@ -742,6 +742,15 @@ corner. The early clock meets the macros' 50 ps hold without delay cells and
 lends the read path the same time. In the first clock tree the SRAM clock pins
 led their registers by 32 to 81 ps at the slow corner, 56 ps at the median.
 
+Each SRAM clock gate is an SLVT ICGx5, because a macro clock pin is a large
+load at the end of a routed wire. With ICGx4 gates 38 macro clock pins saw 70
+to 75 ps of slew at the slow corner after routing.
+
+Both trees are built to at most 70 ps of slew at the slow corner. The flow's
+clock report reads the slew at every pin of both trees (buffer and gate inputs
+and outputs, register and macro clock pins) at each corner, once in each mode,
+and ``scripts/check_clocks.py`` fails where a pin is over 70 ps.
+
 The ``clk_host`` tree is small and stays in the south-east corner, where the
 host side of the FIFOs sits beside its pins.
 
@@ -1021,6 +1030,8 @@ Floorplan and chains                       outline, utilization, keep-outs, pin 
                                            enables
 Flow slack and router violations           nothing negative or left that the pending list   ``scripts/check_slack.py``,
                                            lacks                                            ``scripts/check_route.py``
+Clock tree slew                            every tree pin at most 70 ps at each corner, in  ``scripts/check_clocks.py``
+                                           both modes
 Bump feed points                           every bump covers a strap of its net, and the    ``scripts/bump_sources.py``
                                            configuration's points equal the DEF's
 Hand-off views                             every port in each view, fast < typical < slow   ``make check_views``
@@ -1029,7 +1040,10 @@ Equivalence of the routed netlist          the routed netlist equals the synthes
 =========================================  ===============================================  ==========================
 
 CI runs every check above on each commit, and the README gives their results.
-Each was seen to fail once on a bad input: the four-state runs on a report
+``make signoff`` runs the same checks from a clean checkout and then the whole
+sign-off run, and passes only on its ``SIGNOFF PASS`` line. Each check was seen
+to fail once on a bad input: the clock slew check on the layout with ICGx4
+SRAM gates, the four-state runs on a report
 sender without the reset of ``rpt_tlast``, the scan enable trace on a DEF
 with one ``SE`` pin cut, the bump check on the earlier M9 grid, the view check
 on a slow model copied over the fast one, the power check on a mislabelled
