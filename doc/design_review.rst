@@ -150,3 +150,7 @@ by the RTL, electrical, routing and IR checks of that run and by
 the second of them ended in ``SIGNOFF PASS``, with its mutation check
 catching 30 of 30 mutants and 20 of 20 control mutants on the current
 bench.
+The layout with ICGx5 SRAM clock gates then passed ``make signoff`` with the
+release bars (run record "Release sign-off run"), with hold at the fast
+corner, macro inputs included, met by +6.5 ps (DR-12) and the same IR
+figures (DR-11).

@@ -84,9 +84,9 @@ on the typical-only SRAM views are estimates.
 ==========================================  ======================================  ===========================
 Figure                                      Value                                   Run
 ==========================================  ======================================  ===========================
-Power at full load, TT, block total         82.36 mW, of which SRAMs 58.19 mW       sign-off run 20
-Standard-cell power, full, idle, partial    59.18, 7.52 and 10.82 mW (TT)           ``make power``, run 18
-Static IR drop at full load                 2.15% VDD, 2.38% VSS (limit 2.4%)       sign-off run 20
+Power at full load, TT, block total         82.43 mW, of which SRAMs 58.19 mW       sign-off run 23
+Standard-cell power, full, idle, partial    59.33, 7.55 and 10.86 mW (TT)           ``make power``, run 22
+Static IR drop at full load                 2.15% VDD, 2.38% VSS (limit 2.4%)       sign-off run 23
 ==========================================  ======================================  ===========================
 
 The IR figures are fed at 28 bumps a rail, each over its landing on the M9
@@ -164,17 +164,17 @@ The main figures of the three models are listed below, at a clock slew of
 =========================================  ========  ========  ========
 Figure                                     SS        TT        FF
 =========================================  ========  ========  ========
-``clk_core`` insertion delay, min to max   422-555   301-384   231-288
-``clk_host`` insertion delay, min to max   250-295   184-210   144-163
-``clk_core`` minimum period                624       455       406
-``clk_core`` worst clock-to-output         661       459       342
-``clk_host`` worst clock-to-output         501       348       261
+``clk_core`` insertion delay, min to max   419-546   301-379   231-286
+``clk_host`` insertion delay, min to max   254-306   187-217   146-166
+``clk_core`` minimum period                630       454       420
+``clk_core`` worst clock-to-output         663       461       344
+``clk_host`` worst clock-to-output         507       355       266
 =========================================  ========  ========  ========
 
-All figures are in ps, from the views of commit de909f6. The worst
-``clk_core`` output is ``scan_out[13]``, whose delay counts from the clock
-port and so holds the insertion delay. The slow model's minimum period of
-624 ps meets the 640 ps target.
+All figures are in ps, from the views of the layout of commit 374fa05. The
+worst ``clk_core`` output is ``scan_out[13]``, whose delay counts from the
+clock port and so holds the insertion delay. The slow model's minimum period
+of 630 ps meets the 640 ps target.
 
 7.3 Netlist and parasitics
 --------------------------

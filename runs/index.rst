@@ -32,9 +32,11 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 19    whole sign-off, frozen    de909f6     sign-off         +15.1 ps    0           +5.7 ps     n/a                 pass        20,298 um2    Whole sign-off, frozen
 20    sign-off, recorded        64cf695     sign-off         +15.1 ps    0           +5.7 ps     n/a                 pass        20,298 um2    Recorded and passing
 21    sign-off, passing         63844cf     sign-off         +15.1 ps    0           +5.7 ps     n/a                 pass        20,298 um2    Recorded and passing
+22    SRAM gates ICGx5          374fa05     detailed route   +10.1 ps    0           +6.4 ps     none                0           20,240 um2    Clock tree slew
+23    make signoff, release     d65c12d     sign-off         +12.1 ps    0           +6.5 ps     n/a                 pass        20,240 um2    Release sign-off run
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
-Runs 13, 14, 16 and 19 to 21 give sign-off's own timing of the routed
+Runs 13, 14, 16, 19 to 21 and 23 give sign-off's own timing of the routed
 layout; the failing endpoints of run 13 are all scan inputs. Figures marked *
 are the synthesis estimate of the layout with ideal clocks. Run 20 wrote
 ``runs/signoff.csv``, the figures that sign-off's record check compares
@@ -44,6 +46,6 @@ Every figure rests on the typical-only SRAM timing views derated by 10%, so
 paths through the macros are estimates.
 
 The mutation runs are recorded in "First mutation run". ``layout.png`` is the
-routed design of run 18, drawn by ``scripts/layout_picture.py`` with its
+routed design of run 22, drawn by ``scripts/layout_picture.py`` with its
 registers coloured by unit, and ``routed_metal.png`` shows its signal metal
 from the GDS.

@@ -112,7 +112,8 @@ Figure                                 Value
 Setup, functional mode, SS             +15.1 ps worst slack, ``cap0_tdata[95]`` to its
                                        capture register
 Setup, functional mode, TT and FF      +135.4 ps, +197.4 ps
-Setup, shift mode, SS                  +102.6 ps
+Setup, shift mode, SS                  +258.3 ps
+Recovery, both modes, SS               +102.6 ps
 Hold, both modes, FF                   +5.7 ps worst slack
 Clock-pin slew, TT                     38.8 ps worst (limit 60 ps)
 Port register skew, SS, ``clk_core``   20.4 ps (limit 32 ps)

@@ -81,7 +81,7 @@ Figure                                 Value
 =====================================  ==================================================
 Setup, functional mode, SS             +15.1 ps worst slack
 Setup, functional mode, TT and FF      +135.4 ps, +197.4 ps
-Setup, shift mode, SS                  +102.6 ps
+Recovery, both modes, SS               +102.6 ps (shift-mode setup of this run not recorded)
 Hold, both modes, FF                   +5.7 ps worst slack
 Static IR drop at full load            2.15% VDD, 2.38% VSS (limit 2.4%)
 Line and branch coverage               98.2%, 98.0% (98.5%, 98.5% in CI at 70e3185)
