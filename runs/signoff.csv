@@ -5,16 +5,16 @@ ptpm,bench_idle_end_ns,4601.3
 ptpm,bench_idle_start_ns,761.4
 ptpm,bench_traffic_end_ns,4277.4
 ptpm,bench_traffic_start_ns,721.4
-ptpm,cell_area_um2,20297.9
+ptpm,cell_area_um2,20239.8
 ptpm,core_area_um2,58051.9
 ptpm,die_area_um2,59160.5
 ptpm,excepted_endpoints,29246
 ptpm,exceptions,17
-ptpm,hold_slack_ns,0.005734
+ptpm,hold_slack_ns,0.006474
 ptpm,max_delays_ns,0.64
 ptpm,period_ns,0.64
-ptpm,power_mw,82.3636
-ptpm,setup_slack_ns,0.015127
+ptpm,power_mw,82.4274
+ptpm,setup_slack_ns,0.012066
 ptpm,synth_cells,102564
 ptpm,timed_endpoints,91108
-ptpm,wire_length_um,1.09218e+06
+ptpm,wire_length_um,1.09137e+06

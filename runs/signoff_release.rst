@@ -16,8 +16,11 @@ the flow, runs the project's own checks and then the whole sign-off run.
   6,229 s. Every step passed, and the run ended in ``SIGNOFF PASS`` with the
   release bars.
 - Run 24: ``signoff run signoff/ptpm.toml --record -j 5`` on the same
-  checkout and build, which writes the figures of this layout to
-  ``runs/signoff.csv`` (section 5).
+  checkout and build, from 12:15 to 14:08 (6,788 s), while the DRC draws of
+  section 4 ran beside it. Every check passed with the figures of run 23,
+  and it ended in ``SIGNOFF PASS`` (28 passed, the record check not
+  applicable because it wrote the 19 figures to ``runs/signoff.csv``
+  instead of comparing them). The file is committed as written.
 
 An earlier ``make signoff`` at commit 968fe3d, on the layout of run 18, was
 stopped at the start of its sign-off run when the clock slew check of
@@ -109,8 +112,10 @@ Die and core are unchanged: 342.90 x 172.53 um (59,160.5 um2) and 340.74 x
 
 ``signoff run signoff/ptpm.toml --only drc --seed N -j 3`` was run for N =
 2, 3 and 4 on the GDS of the same layout, each on another 126 of the 630
-windows. These runs are no sign-off by themselves and only widen the part
-of the die that the deck has seen. Their results are listed in section 5.
+windows. Each passed its three items, with 67,580, 68,510 and 67,540
+markers in rules that stock blocks break too, which the check does not judge.
+These runs are no sign-off by themselves and only widen the part of the die
+that the deck has seen.
 
 5. Not checked, and tool limits
 ===============================
@@ -123,8 +128,8 @@ of the die that the deck has seen. Their results are listed in section 5.
   equivalence proof (``make equiv``, in CI and in ``make signoff``) proves
   the same routed netlist equal to the RTL in full, with ``scan_en`` at 0.
 - The RTL check's first reader wrote an empty log and was stopped by the
-  machine's memory limit, as in runs 19 to 21; the check passed on its
-  second reader.
+  machine's memory limit, as in runs 19 to 21 and again in run 24; the check
+  passed on its second reader.
 - The SRAMs have typical-only timing views, derated by 10%, and no layout,
   so paths through them, their power and their inner layout are estimates or
   taken from their LEF.

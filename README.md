@@ -21,8 +21,10 @@ are ICGx5 cells so that every clock tree pin meets the tree's 70 ps slew
 limit at the slow corner (`runs/clock_tree_slew.rst`). Run 23 is `make
 signoff` from a clean checkout: the flow to the GDS, the project's own
 checks and `signoff run signoff/ptpm.toml --release`, all passing
-(`runs/signoff_release.rst`). The figures below come from that layout and
-that run unless a row names another source; the items left open are listed
+(`runs/signoff_release.rst`). Run 24, a whole run with `--record` on the
+same checkout, passed too and wrote the recorded figures `runs/signoff.csv`.
+The figures below come from that layout and run 23 unless a row names
+another source; the items left open are listed
 at the end of this page.
 
 ## Targets and results
@@ -121,7 +123,8 @@ check at every corner in both modes, the hand-off views (GDS, LEF, Liberty
 for three corners, netlist, SPEF, SDC), the power of the three workloads,
 the bump-fed IR drop, the equivalence proof of the routed netlist in CI, and
 the whole sign-off: `make signoff` with `SIGNOFF PASS` and the release bars
-on the layout of commit 374fa05 (run 23). `signoff/pending` is empty.
+on the layout of commit 374fa05 (run 23), and the figures of that layout
+recorded by run 24. `signoff/pending` is empty.
 
 Open:
 
@@ -131,14 +134,12 @@ Open:
 - Sign-off's RTL check rests 46 of 88,804 compare points (the percentile
   adder) on random runs; the project's own equivalence proof covers them in
   full. Its first RTL reader needs more than the machine's free memory and
-  was stopped in each of runs 19 to 23, so the check passed on its second
+  was stopped in each of runs 19 to 24, so the check passed on its second
   reader.
 - Sign-off's DRC check runs the deck on a draw of 126 of the die's 630
   windows, also with the release bars. Run 23 used the default draw, and
-  further draws on the same GDS are listed in `runs/signoff_release.rst`;
-  windows that none of the draws took were not checked.
-- `runs/signoff.csv` holds the figures of run 20, on the layout before the
-  ICGx5 gates; run 23 lay within 2% of every one of them.
+  three further draws on the same GDS (`--only drc --seed 2`, `3` and `4`)
+  passed; windows that none of the draws took were not checked.
 - The SRAMs have typical-only timing views and no layout, so paths, power
   and IR through them are estimates.
 - At two lanes the block has 24 SRAM macros, not the 28 planned, and 127,569
