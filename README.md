@@ -24,8 +24,7 @@ checks and `signoff run signoff/ptpm.toml --release`, all passing
 (`runs/signoff_release.rst`). Run 24, a whole run with `--record` on the
 same checkout, passed too and wrote the recorded figures `runs/signoff.csv`.
 The figures below come from that layout and run 23 unless a row names
-another source; the items left open are listed
-at the end of this page.
+another source; the items left open are listed at the end of this page.
 
 ## Targets and results
 
