@@ -287,3 +287,4 @@ $(BUILD)/reports/final.png: $(STAMPS)/final_picture.sum
 # ------------------------------------------------------------------------------
 
 include flow/views.mk
+include flow/eco.mk
