@@ -40,3 +40,45 @@ eco_synth: eco_source
 	  RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
 
 include flow/eco_layout.mk
+
+# ------------------------------------------------------------------------------
+# Function of release 1.1
+# ------------------------------------------------------------------------------
+
+ECO_CHECKS    ?= lock,design,bench,coverage,mutants
+ECO_RELEASE10 := $(ECO_BUILD)/release10
+
+.PHONY: eco_function eco_loss_rate eco_bench_release10
+
+# Model self-test and case freshness run in the patched copy, sign-off from
+# the project root with the ECO's design file
+eco_function: eco_source
+	cd $(ECO_SOURCE) && python3 model/test_model.py
+	cd $(ECO_SOURCE) && scripts/cases_current.sh
+	signoff run signoff/ptpm_eco.toml --only $(ECO_CHECKS) --out build/signoff/eco_function -j 8
+
+# Lane losses at full load with consecutive sequenceIds, both set functions
+eco_loss_rate: eco_source
+	cd $(ECO_SOURCE) && python3 model/loss_rate.py
+
+# The patched bench and cases on the release 1.0 RTL, every run of the ECO's
+# design file. The directed cases of the set fault must fail here.
+$(ECO_RELEASE10)/files.f: $(SIM_MODELS) $(RTL) eco_source
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_MODELS) $(RTL) $(ECO_SOURCE)/tb/ptpm_tb_frames.sv $(ECO_SOURCE)/tb/ptpm_tb.sv > $@
+
+eco_bench_release10: $(ECO_RELEASE10)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' \
+	  > $(ECO_RELEASE10)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$${run%% *}; name=$${name#+test=}; \
+	  $(call FOUR_STATE,$<,$${run#+test=},$(ECO_RELEASE10)/$$name.log); \
+	  if tail -1 $(ECO_RELEASE10)/$$name.log | grep -qx 'BENCH PASS'; then \
+	    echo "release 1.0 $$name: pass"; \
+	  else \
+	    echo "release 1.0 $$name: FAIL"; failed=1; \
+	    awk '/^ERROR/ { word = $$5; if (seen[word]++ < 3) print }' $(ECO_RELEASE10)/$$name.log; \
+	  fi; \
+	done < $(ECO_RELEASE10)/runs.txt; \
+	exit $$failed
