@@ -150,11 +150,64 @@ ten bits, with bits above 103 read as 0:
 
    h[9:0] = k[9:0] ^ k[19:10] ^ ... ^ k[109:100]
    lane   = h[1:0] (LANES = 4) or h[0] (LANES = 2)
-   set    = h[9:2]
+   set    = h[9:2] (LANES = 4) or {h[9] ^ h[1], h[8:2]} (LANES = 2)
 
 All copies of one message therefore meet in one lane and set. At LANES = 2
-hash bit 1 is unused, so sequenceIds n and n + 2 of one source meet in one
-lane and set. Each lane takes at most one event per two cycles.
+two keys meet in one lane set only when their hashes are equal or differ in
+exactly bits 9 and 1. Because sequenceId[15:10] folds onto h[5:0], the
+sequenceIds of one source meet only 451 or more apart, counted with wrap at
+65,536. At LANES = 4 they meet 961 or more apart. Each lane takes at most one
+event per two cycles.
+
+Release 1.0 took set = h[9:2] at both lane counts, so hash bit 1 was unused at
+LANES = 2 and the sequenceIds n and n + 2 of one source met in one lane set
+whenever no carry passed bit 1. A Sync takes both ways of its set, so Sync
+n + 2 replaced the entry of Sync n. Where a port lagged by more than two Sync
+intervals, the leading ports had usually completed entry n, the replacement
+was silent (rule 6 of section 2.6), and the residence results of the lagging
+port and of the ports downstream of it were lost without a count. Where only
+a Follow_Up lagged, the entry was still waiting, so the replacement counted an
+eviction and the late Follow_Up counted as unmatched. Release 1.1 folds bit 1
+into the top set bit. The lane, the table size and LANES = 4 are unchanged.
+
+The reference model estimates the lane losses of full-load traffic whose
+masters count their sequenceIds up by one (``make eco_loss_rate`` at commit
+8f1393d, run record "Release 1.1 function", section 5). Every port runs at line
+rate in 128-byte frames, one record per slot of 2.96 ns. The masters take turns
+by periods of four slots. A period holds one master's Sync and Follow_Up,
+copied to all four ports, then at each port a Delay_Req of a slave in that
+master's domain and the master's Delay_Resp to that port's previous request,
+so a master's Syncs are 4 x sources slots apart. Each port's copies lag by a
+random walk of whole slots between 0 and a bound. Each line of the table below
+sums eight runs of 50,000 events, each run with its own clock identities and
+first sequenceIds, and gives counts per million events.
+
+=======  =========  =========  =========  ==========  ==========  =========  =========
+Sources  Lag bound  Evictions  Evictions  Silent      Silent      Unmatched  Unmatched
+         (slots)    1.0        1.1        1.0         1.1         1.0        1.1
+=======  =========  =========  =========  ==========  ==========  =========  =========
+1        16         3,174      485        1,742       27          4,416      507
+2        16         1,352      1,495      152         160         1,355      1,502
+4        16         1,382      1,938      150         195         1,402      1,942
+8        16         4,898      5,012      62          120         4,902      5,025
+16       16         9,198      9,802      40          55          9,180      9,782
+1        64         17,858     1,042      65,542      777         18,673     1,052
+2        64         13,055     3,832      39,176      2,697       13,063     3,844
+4        64         5,015      4,560      8,160       3,255       5,122      4,575
+8        64         7,790      7,530      2,710       2,888       7,812      7,535
+16       64         11,622     12,548     2,855       2,905       11,605     12,520
+=======  =========  =========  =========  ==========  ==========  =========  =========
+
+A silent replacement is a wide entry replaced while not waiting although
+copies of its key are still to come. Release 1.0 loses most where a port lags
+by more than two of a master's Sync intervals, which is 8 x sources slots. With
+four sources and a lag bound of 64 slots, release 1.1 replaces 3,255 entries
+silently per million events against 8,160 in release 1.0. Where the lag bound
+stays within two Sync intervals, both releases lose alike. Those losses come
+from keys of different sources that share a lane set, which the table size of
+section 2.5 sets and release 1.1 does not change. Which pairs of sources share
+sets differs between the set functions and from run to run, so at those lines
+either release can come out a little higher.
 
 Each port has one stage register per lane. The port's queue head moves into
 the stage of its lane as soon as that stage is empty, so a head that waits
@@ -1004,10 +1057,13 @@ every macro by its Liberty power, which is 51.7 mW over all 24 at full load.
 The specification and a Python reference model came before the RTL. The model
 gives the expected statistics, counters and percentiles of each test case in
 ``tests/cases/``. The case generator chooses keys so that results do not depend
-on cycle timing. No two live entries share a lane set unless the case is about
-that. Each d_ms value that a Delay_Resp reads was written at least 200 cycles
-earlier and is not rewritten with another value near it. No merge buffer can
-overflow unless the case is about that.
+on cycle timing. No two live entries share a lane set under the set function
+of either release unless the case is about that. Every case but the two of
+the release 1.0 set fault therefore gives the same results on the RTL of both
+releases, and for those two the generator requires that the model give other
+results under release 1.0. Each d_ms value that a Delay_Resp reads was
+written at least 200 cycles earlier and is not rewritten with another value
+near it. No merge buffer can overflow unless the case is about that.
 
 11.2 Testbench runs
 -------------------
@@ -1030,7 +1086,10 @@ percentile        percentiles, clears and bin access, a bank loaded with two clu
 parse             every encapsulation, tags, IPv4 options, IPv6 extension headers, other types,
                   IPv6 Next Header values one bit from UDP
 pairing           cases four_port_sync, residence_clocks, path_delay, same_set, pairing_rules
-                  (the Murphi counterexamples) and large_errors (results up to 2 ms)
+                  (the Murphi counterexamples), large_errors (results up to 2 ms), and
+                  lagging_port and lagging_follow_up (one master at line rate with
+                  consecutive sequenceIds, port 1 five Sync intervals late, whole or only its
+                  Follow_Ups)
 drops             disabled port, short frames, queue overflow, a burst of Syncs ahead of their
                   Follow_Ups that makes both lanes drop results
 reset_core        core reset alone in mid-traffic and at every word of a packet, access in the first
