@@ -103,9 +103,10 @@ endif
 # ------------------------------------------------------------------------------
 
 # The patched netlist, and later the routed one, register by register against
-# the reference synthesis of the patched RTL, then against that RTL. The
-# netlist is the release 1.0 one plus the fold, so the release 1.0 hints serve.
-ECO_HINTS := build/ptpm/1_synth_hints
+# the reference synthesis of the patched RTL, then against that RTL. The RTL
+# job takes the hints of the reference synthesis. With those of release 1.0 it
+# found no relation between the registers within its budget.
+ECO_HINTS ?= $(ECO_SYNTH)/1_synth_hints
 
 eco_equiv: eco_synth $(ECO_LAYOUT)/eco_netlist.v
 	THREADS=$(ECO_EQUIV_THREADS) tools/equiv.sh routed $(ECO_LAYOUT)/eco_netlist.v $(ECO_SYNTH)/1_synth.v \

@@ -105,7 +105,9 @@ foreach port $ports {
     set inverted [expr {$inverted ^ $polarity}]
   }
 
-  # Balanced tree of two-input XORs, the odd net of a level passed up
+  # Balanced tree of two-input XORs, the odd net of a level passed up. Cells
+  # and nets get different names, since a netlist reader refuses a cell that
+  # shares its name with a net.
   set count 0
   while {[llength $leaves] > 1} {
     set level {}
@@ -114,10 +116,9 @@ foreach port $ports {
         lappend level $a
         continue
       }
-      set name ${eco_prefix}h1_p${port}_$count
       set master [expr {[llength $leaves] == 2 ? $root_master : $tree_master}]
-      set out [odb::dbNet_create $block $name]
-      add_gate $master $name $a $b $out
+      set out [odb::dbNet_create $block ${eco_prefix}h1_p${port}_$count]
+      add_gate $master ${eco_prefix}xor_p${port}_$count $a $b $out
       lappend level $out
       incr count
     }
