@@ -6,11 +6,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# With --whole the command's subset run gives way to its whole run, at the end
+# With --whole the command's subset run of the configuration judged whole
+# gives way to its whole run, at the end. Release 1.1 is judged by default.
 whole=0
 if [ "${1:-}" = "--whole" ]; then
   whole=1
 fi
+whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_eco.toml}
 
 passed=0
 failed=0
@@ -35,7 +37,7 @@ step model_self_test python3 model/test_model.py
 step cases_current   scripts/cases_current.sh
 
 # Sources, bench, coverage and mutants
-if [ "$whole" -eq 0 ]; then
+if [ "$whole" -eq 0 ] || [ "$whole_config" != signoff/ptpm.toml ]; then
   step signoff_function signoff run signoff/ptpm.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" \
     --out build/signoff/ci_function -j 8
 fi
@@ -64,11 +66,27 @@ step slvt_share      python3 scripts/slvt_share.py build/ptpm/reports/13_final_s
 step signoff_early   signoff run signoff/ptpm.toml --early build/ptpm/9_detail_place.def \
   --out build/signoff/ci_early -j 8
 
+# Release 1.1: the patched copy's function checks, then the ECO on the
+# release 1.0 routed database, its proof and its flow checks
+eco_checks=lock,design,bench,coverage,mutants
+if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_eco.toml ]; then
+  eco_checks=
+fi
+step eco_function    make eco_function ECO_CHECKS="$eco_checks"
+step eco_layout      make eco_layout
+step eco_equiv       make eco_equiv
+step eco_equiv_final make eco_equiv_final
+step eco_routed_slack python3 scripts/check_slack.py --stage routed build/eco/layout/reports/13_final_summary.txt
+step eco_router_drc  python3 scripts/check_route.py build/eco/layout/reports/eco.txt
+step eco_clock_slew  make eco_clocks
+
 # Whole sign-off, signed off only on a SIGNOFF PASS line
 whole_signoff() {
+  local log
+  log=build/signoff/$(basename "$whole_config" .toml).log
   mkdir -p build/signoff
-  signoff run signoff/ptpm.toml -j "${SIGNOFF_JOBS:-5}" ${SIGNOFF_ARGS:-} | tee build/signoff/ptpm.log \
-    && tail -1 build/signoff/ptpm.log | grep -q '^SIGNOFF PASS'
+  signoff run "$whole_config" -j "${SIGNOFF_JOBS:-5}" ${SIGNOFF_ARGS:-} | tee "$log" \
+    && tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
 if [ "$whole" -eq 1 ]; then
