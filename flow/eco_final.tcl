@@ -83,8 +83,9 @@ while {[gets $file line] >= 0} {
   dict set wires_before [lindex $line 0] [lrange $line 1 end]
 }
 close $file
+set rerouted [changed_wires $wires_before $wires_after]
 set beyond {}
-foreach name [changed_wires $wires_before $wires_after] {
+foreach name $rerouted {
   if {![dict exists $touched $name]} {
     lappend beyond $name
   }
@@ -132,7 +133,8 @@ puts $eco [format "cells_removed      %d" [llength $removed]]
 puts $eco [format "cells_moved        %d" [llength $moved]]
 puts $eco [format "cells_resized      %d" [llength $resized]]
 puts $eco [format "nets_touched       %d" [dict size $touched]]
-puts $eco [format "nets_rerouted      %d" [llength $beyond]]
+puts $eco [format "nets_rerouted      %d" [llength $rerouted]]
+puts $eco [format "rerouted_beyond    %d" [llength $beyond]]
 puts $eco [format "router_violations  %s" $violations]
 puts $eco ""
 puts $eco [format "%-16s %10s %10s" figure start final]

@@ -71,14 +71,24 @@ proc unlock_cells {locked} {
 # Wires
 # ------------------------------------------------------------------------------
 
-# Length and shape count of each routed signal net
+# Length, shape count and a checksum of the shapes of each routed signal net.
+# The checksum catches a jog that moved without changing length or count.
 proc wire_signatures {} {
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {[$net getSigType] eq "SIGNAL" && $wire ne "NULL"} {
-      dict set signatures [$net getName] [list [$wire getLength] [$wire count]]
+    if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+      continue
     }
+    set sum 0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set sum [expr {($sum * 31 + [$shape xMin] * 7 + [$shape yMin] * 13 + [$shape xMax] * 17
+                      + [$shape yMax]) % 2147483647}]
+    }
+    dict set signatures [$net getName] [list [$wire getLength] [$wire count] $sum]
   }
   return $signatures
 }
