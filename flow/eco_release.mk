@@ -64,3 +64,12 @@ eco_views:
 
 eco_check_views:
 	@$(MAKE) --no-print-directory check_views BUILD=$(ECO_LAYOUT) $(ECO_HOLD)
+
+# ------------------------------------------------------------------------------
+# Picture of the ECO cells and wires
+# ------------------------------------------------------------------------------
+
+.PHONY: eco_picture
+
+eco_picture: $(ECO_LAYOUT)/final.def
+	python3 scripts/eco_picture.py $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/reports/eco_cells.png

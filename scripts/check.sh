@@ -36,6 +36,26 @@ step() {
 step model_self_test python3 model/test_model.py
 step cases_current   scripts/cases_current.sh
 
+# Flow at full size, through routing and the GDS, then the release 1.1 ECO on
+# its routed database
+step flow            make "${FLOW_TARGET:-gds}"
+eco_checks=lock,design,bench,coverage,mutants
+if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_eco.toml ]; then
+  eco_checks=
+fi
+step eco_function    make eco_function ECO_CHECKS="$eco_checks"
+step eco_layout      make eco_layout
+
+# The whole sign-off run starts as soon as both layouts are built and runs
+# beside the other checks, because it takes most of the time
+whole_log=build/signoff/$(basename "$whole_config" .toml).log
+if [ "$whole" -eq 1 ]; then
+  mkdir -p build/signoff
+  echo "=== signoff_whole started in the background, log $whole_log"
+  signoff run "$whole_config" -j "${SIGNOFF_JOBS:-5}" ${SIGNOFF_ARGS:-} > "$whole_log" 2>&1 &
+  whole_pid=$!
+fi
+
 # Sources, bench, coverage and mutants
 if [ "$whole" -eq 0 ] || [ "$whole_config" != signoff/ptpm.toml ]; then
   step signoff_function signoff run signoff/ptpm.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" \
@@ -44,8 +64,7 @@ fi
 step four_state make four_state
 step sram_enables make sram_enables
 
-# Flow at full size, through routing and the GDS
-step flow            make "${FLOW_TARGET:-gds}"
+# Release 1.0 layout checks
 step equiv           make equiv THREADS=4
 step floorplan_rules python3 scripts/check_floorplan.py --chains --report build/ptpm/reports/scan_chains.txt \
   build/ptpm/9_detail_place.def
@@ -66,14 +85,7 @@ step slvt_share      python3 scripts/slvt_share.py build/ptpm/reports/13_final_s
 step signoff_early   signoff run signoff/ptpm.toml --early build/ptpm/9_detail_place.def \
   --out build/signoff/ci_early -j 8
 
-# Release 1.1: the patched copy's function checks, then the ECO on the
-# release 1.0 routed database, its proof and its flow checks
-eco_checks=lock,design,bench,coverage,mutants
-if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_eco.toml ]; then
-  eco_checks=
-fi
-step eco_function    make eco_function ECO_CHECKS="$eco_checks"
-step eco_layout      make eco_layout
+# Release 1.1 proofs and layout checks
 step eco_equiv       make eco_equiv
 step eco_equiv_final make eco_equiv_final
 step eco_routed_slack python3 scripts/check_slack.py --stage routed build/eco/layout/reports/13_final_summary.txt
@@ -82,11 +94,10 @@ step eco_clock_slew  make eco_clocks
 
 # Whole sign-off, signed off only on a SIGNOFF PASS line
 whole_signoff() {
-  local log
-  log=build/signoff/$(basename "$whole_config" .toml).log
-  mkdir -p build/signoff
-  signoff run "$whole_config" -j "${SIGNOFF_JOBS:-5}" ${SIGNOFF_ARGS:-} | tee "$log" \
-    && tail -1 "$log" | grep -q '^SIGNOFF PASS'
+  local status=0
+  wait "$whole_pid" || status=$?
+  cat "$whole_log"
+  [ "$status" -eq 0 ] && tail -1 "$whole_log" | grep -q '^SIGNOFF PASS'
 }
 
 if [ "$whole" -eq 1 ]; then
