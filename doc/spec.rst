@@ -1087,9 +1087,9 @@ parse             every encapsulation, tags, IPv4 options, IPv6 extension header
                   IPv6 Next Header values one bit from UDP
 pairing           cases four_port_sync, residence_clocks, path_delay, same_set, pairing_rules
                   (the Murphi counterexamples), large_errors (results up to 2 ms), and
-                  lagging_port and lagging_follow_up (one master at line rate with
-                  consecutive sequenceIds, port 1 five Sync intervals late, whole or only its
-                  Follow_Ups)
+                  from release 1.1 lagging_port and lagging_follow_up (one master at line
+                  rate with consecutive sequenceIds, port 1 five Sync intervals late, whole or
+                  only its Follow_Ups)
 drops             disabled port, short frames, queue overflow, a burst of Syncs ahead of their
                   Follow_Ups that makes both lanes drop results
 reset_core        core reset alone in mid-traffic and at every word of a packet, access in the first
@@ -1279,3 +1279,72 @@ over the core, is 62.0%.
 
 At freeze every testbench run, both Murphi models, sign-off's RTL and
 equivalence checks and the placed timing of section 9 pass.
+
+13. Release 1.1
+===============
+
+13.1 Change
+-----------
+
+Release 1.1 changes one function, the lane set at two lanes, which takes
+{h[9] ^ h[1], h[8:2]} in place of h[9:2] (section 2.4). Everything else,
+including the register map, the ports and the timing budgets, is that of
+release 1.0. Release 1.0 stays buildable as signed off, so its RTL, model,
+cases, testbench and scripts are left as they are. Every change to them is a
+patch in ``eco/`` that make applies to a copy in ``build/eco/src``. The
+patches are listed below.
+
+=====================  ============================================================
+Patch                  Contents
+=====================  ============================================================
+``eco/rtl.patch``      set function of the crossbar, ``fetch_set`` loads it
+``eco/model.patch``    one set function with the release as a parameter, the case
+                       planner and order checks under both releases, the self-test,
+                       the loss-rate estimate
+``eco/tb.patch``       the testbench's set of a key and burst key choice at release
+                       1.1, the case folder as a plusarg
+``eco/tests.patch``    the cases generated again, with lagging_port and
+                       lagging_follow_up
+=====================  ============================================================
+
+13.2 Layout ECO
+---------------
+
+Release 1.1 is built on the routed release 1.0 database, not by a new
+layout. Synthesis at two lanes removed the XOR tree of h[1], 11 key bits per
+port. The ECO adds that tree beside each port's queue head register and an
+XNOR fold in front of bit 7 of the port's set register in the crossbar, which
+sits under the lane macros. The head registers drive only QN, so the tree
+gives the complement of h[1] and the fold is an XNOR. The stages are listed
+below. Each is a script in ``flow/`` that finds its cells and pins by query
+and saves its own database in ``build/eco/layout``.
+
+============  ================================================================
+Stage         Work
+============  ================================================================
+eco_start     the routed release 1.0 database before fillers, rebuilt by make
+              from the frozen files, written as the frozen start DEF
+eco_netlist   tree and fold of each port, proved equal to the reference
+              synthesis of the patched RTL and to that RTL before placement
+eco_place     new cells legalized near their fan-in, every start cell locked
+eco_route     incremental global and detailed routing of the touched nets
+eco_repair    repair on extracted wires with the start cells held
+13_final      fill, final DEF and netlist, extracted timing, GDS and picture
+============  ================================================================
+
+The ECO adds 44 cells (36 XOR2x1, 4 XOR2x2 and 4 XNOR2x1, all LVT) and moves,
+removes or resizes none. No flip-flop is added, and the scan chains, clock
+tree, grid, pins and outline are unchanged. The longest new wire carries port
+0's h[1] over 105 um. The new paths have at least 54.6 ps of setup slack at
+SS and 66.5 ps of hold slack at FF, so the repair stage found nothing to
+mend (run record "Release 1.1 layout ECO").
+
+13.3 Sign-off of release 1.1
+----------------------------
+
+Release 1.1 has a sign-off configuration of its own (``ptpm-eco``) with the
+same locked limits, the patched copy as its design, the reference synthesis
+as the netlist that the equivalence check compares with, and a frozen table.
+That table holds pins, pin order, outline, clock tree and placement to the
+start database and keeps the M8 and M9 layers, so that the grid is shown
+unchanged.

@@ -20,3 +20,24 @@ ptpm,setup_slack_ns,0.015627
 ptpm,synth_cells,102564
 ptpm,timed_endpoints,91108
 ptpm,wire_length_um,1.08305e+06
+ptpm-eco,bench_dropped_events,0
+ptpm-eco,bench_event_rate_mps,1350.4
+ptpm-eco,bench_idle_end_ns,4601.3
+ptpm-eco,bench_idle_start_ns,761.4
+ptpm-eco,bench_steady_end_ns,4275.5
+ptpm-eco,bench_steady_start_ns,977.6
+ptpm-eco,bench_traffic_end_ns,4277.4
+ptpm-eco,bench_traffic_start_ns,721.4
+ptpm-eco,cell_area_um2,19918.9
+ptpm-eco,core_area_um2,58051.9
+ptpm-eco,die_area_um2,59160.5
+ptpm-eco,excepted_endpoints,29246
+ptpm-eco,exceptions,17
+ptpm-eco,hold_slack_ns,0.0071
+ptpm-eco,max_delays_ns,0.64
+ptpm-eco,period_ns,0.64
+ptpm-eco,power_mw,149.123
+ptpm-eco,setup_slack_ns,0.015627
+ptpm-eco,synth_cells,103285
+ptpm-eco,timed_endpoints,91108
+ptpm-eco,wire_length_um,1.08371e+06
