@@ -152,6 +152,42 @@ LW-16  The timing models were never compared with      minor     The views check
        the block's own timing at any port.                       clock-to-output of nine ports per corner.
 =====  ==============================================  ========  ============================================  ==============================
 
+The plan of release 1.1 (specification section 13) was reviewed in the same
+way before the change was made. Its findings are listed below.
+
+=====  ==============================================  ========  ============================================  ==============================
+ID     Failing case                                    Severity  Fix                                           Covered by
+=====  ==============================================  ========  ============================================  ==============================
+ECO-1  The case generator and testbench keep their     critical  One set function in the model with the        patched workload on both RTLs,
+       own copy of the 1.0 set. In the committed                 release as a parameter. The planner and the   case freshness check and
+       workload a Delay_Req (domain 1, sequenceId                order checks take it for both releases, the   model self-test on the copy
+       17, hash 0x25F) and a one-step Sync of                    testbench mirrors it, and the patched         (make eco_function)
+       another source (sequenceId 42, hash 0x05D)                planner keeps apart keys that meet under
+       lie in sets 0x97 and 0x17 under 1.0 but both              either release.
+       in 0x17 under 1.1, so the Sync evicts the
+       waiting request.
+ECO-2  The n + 2 replacement is mostly silent on       major     Directed cases check the residence results    lagging_port and
+       1.0, so a test that expects an eviction                   of the lagging port and of a port downstream  lagging_follow_up in the
+       count passes on 1.0. An unplanned full-load               of it, and a variant in which only a          pairing run, failing on the
+       run cannot be generated, because the                      Follow_Up lags. The model estimates the loss  1.0 RTL (make
+       generator rejects order-dependent cases.                  rate of unplanned traffic for both releases.  eco_bench_release10), loss
+                                                                                                               table of section 2.4
+ECO-3  Two new bench runs make thirteen against        major     The directed traffic joins the pairing run,   sign-off's design and bench
+       sign-off's twelve, and a second full-load case            and no second full-load case is added.        checks on the ECO
+       takes the cases from 3.0 to 4.9 MB, over the                                                            configuration, case freshness
+       generator's 4 MiB.                                                                                      on the copy
+ECO-4  With the 1.1 model in place, the model          major     Every RTL, model and test change is a patch   make check on release 1.0,
+       self-test, the case freshness check and the               in eco/ applied to a copy. The ECO has its    make eco_function on the copy
+       1.0 bench fail, and 1.0 no longer rebuilds as             own sign-off configuration and design file,
+       signed off.                                               and its reference synthesis its own folder.
+ECO-5  The final database has fillers in every free    major     The frozen start is the routed database       sign-off's frozen check and
+       site, so new cells break a frozen placement               before fillers, and the final stage runs      figures in the release 1.1
+       check. An ECO route can stop on untouched                 again after the ECO. Rerouted nets beyond     run, layout ECO record
+       nets (DRT-1231), and a repair limited to                  the touched ones are listed, every failing
+       touched paths misses a neighbour that moved.              endpoint is repaired with the start cells
+                                                                 fixed, and M8 and M9 are frozen layers.
+=====  ==============================================  ========  ============================================  ==============================
+
 2. Coverage so far
 ==================
 
@@ -189,3 +225,20 @@ and sign-off's slack, clocks and port checks pass on the SLVT tree (LW-13).
 (LW-14), and ``make check_views`` reads the plain hand-off constraints in a
 fresh timer and probes the timing models (LW-15, LW-16); both run on the
 released build, and the views check runs in CI.
+
+For release 1.1, ``make eco_function`` on the patched copy (run 35, run
+record "Release 1.1 function") passed the model self-test, which checks the
+known-key sets of both releases and that one source's sequenceIds meet only
+451 or more apart under 1.1, the case freshness check, and sign-off's lock,
+design, bench, coverage and mutation checks on the ECO configuration, with
+the patched workload passing on the release 1.1 RTL (ECO-1, ECO-3, ECO-4).
+The same workload passes on the release 1.0 RTL, where the directed cases
+lagging_port and lagging_follow_up fail as the fault predicts (run 36,
+ECO-2), and the loss-rate table of specification section 2.4 comes from the
+model (ECO-2). ``make check`` on release 1.0 passes unchanged beside the
+release 1.1 steps (ECO-4). The layout ECO (run 37, run record "Release 1.1
+layout ECO") started from the routed database before fillers, listed the 18
+nets rerouted beyond the touched ones, found no failing endpoint to repair,
+and passed sign-off's frozen, equiv, slack, routing and placement checks
+(ECO-5), which run 39 repeated with every other check (run record "Release
+1.1 sign-off").

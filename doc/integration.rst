@@ -13,8 +13,17 @@ reaches the host through two 64-bit AXI4-Stream interfaces. Function, ports
 and registers are given in the Spoonbill-PTPM specification and the
 Spoonbill-PTPM interface.
 
-Unless a figure names another run, it comes from the layout of commit f2e74a7
-(run 31). That layout has the M8 and M9 mesh of section 7 and the SLVT
+Two releases share these notes. Release 1.1 (run 39) is release 1.0 with the
+lane set fold of the specification, section 13, added as 44 cells to the
+routed release 1.0 database. Its pins, pin order, outline, clock tree,
+placement of every release 1.0 cell, grid and bumps are those of release 1.0,
+which sign-off's frozen check confirms, so the pins, clocks, insertion delay,
+port budgets, resets, modes and bumps below hold for both. Where a figure of
+release 1.1 differs, it is given beside the release 1.0 one and names its
+run. Its views are made by ``make eco_views`` from ``build/eco/layout``.
+
+Unless a figure names another run, it comes from the release 1.0 layout of
+commit f2e74a7 (run 31). That layout has the M8 and M9 mesh of section 7 and the SLVT
 ``clk_core`` tree of the specification, section 8, whose capture gates lead the
 mean register arrival by up to 10 ps at FF. It holds 123,328 standard cells
 besides the macros. In sign-off's timing (run 33, section 9) it has +15.6 ps of
@@ -313,6 +322,21 @@ Idle           761.4 to 4,601.3        7.17            3.10    10.28   12.2% (li
 Partial load   977.6 to 4,275.5        10.43           3.24    13.67   17.7% (limit 35%)
 =============  ======================  ==============  ======  ======  =================
 
+Release 1.1 was measured with its patched workload, whose keys are planned
+apart under either release, by ``make eco_power`` on the layout of run 37,
+and release 1.0 under the same workload by ``make eco_power_base``. The
+figures are listed below in mW at TT.
+
+=============  ==================  ==================  =================
+Workload       Release 1.0         Release 1.1         Cells against
+                                                       full load, 1.1
+=============  ==================  ==================  =================
+Full load      110.60 (58.73 +     110.83 (58.73 +
+               51.87)              52.11)
+Idle           10.28               10.28               12.2%
+Partial load   13.67               13.67               17.8%
+=============  ==================  ==================  =================
+
 The kit's Liberty power of the macros is a placeholder. For the grid each
 macro also draws the specification's access power at the rate of the busiest
 instance of its kind, 4.381 mW for a lane way, 1.088 mW for a queue slice and
@@ -333,6 +357,9 @@ Rail    Power       Worst drop  Drop    Limit   Worst place (um)
 VDD     149 mW      14.4 mV     2.05%   2.4%    (160.5, 109.9)
 VSS     149 mW      12.9 mV     1.84%   2.4%    (159.6, 102.1)
 ======  ==========  ==========  ======  ======  =======================
+
+Release 1.1 draws 149.12 mW in the same model and drops 14.3 mV (2.05%) on
+VDD and 12.8 mV (1.83%) on VSS at the same two buffers (runs 38 and 39).
 
 Both rails pass, at 280 feed points each. The worst drop lies near the middle
 of the die, between bumps. Package and bump drop come on top of these figures
@@ -409,6 +436,13 @@ commit accc17d the check failed once on the views of the layout of commit
 86280b0, on the slack of the ``clk_core`` port at FF (267.07 against
 270.86 ps), which is the worst of every path that clock reaches and no port
 budget. The clock ports are now judged by their clock groups.
+
+The views of release 1.1 were written by ``make eco_views THREADS=4`` and
+checked by ``make eco_check_views THREADS=4`` on the layout of run 37, with
+the rules of commit be55336. The check passed with 0 failures over the 1,668
+ports, with a largest gap of 0.80 ps in the timing comparison, and the
+constraints read back matched sign-off's in both modes. The reference pins
+and their arrivals below are the same in both releases.
 
 On this layout the hand-off constraints refer ``clk_core`` to the clock pin of
 ``u_stats.g_bank[0].u_bank.g_stream[0].u_accumulator.squares_high_up[17]`` and

@@ -280,6 +280,12 @@ Percentile scan and histogram updates           The scan has priority. Updates w
 Bin write and an update of that bin             Either may land first. The order is free.
 Two lanes writing one d_ms entry in one cycle   The lower lane index wins. A read in the cycle of a write returns the old value.
 Heads of several ports for one lane             Granted round-robin, starting after the last port granted.
+Two keys in one lane set                        At two lanes a key goes to lane h[0] and set {h[9] ^ h[1], h[8:2]} in release
+                                                1.1, and set h[9:2] in release 1.0, with h the key hash of the specification,
+                                                section 2.4. A Sync's entry takes both ways of its set, so it replaces the
+                                                set's entries. A waiting entry that is replaced is counted ``evictions``. A
+                                                complete one is replaced silently, and later copies of its key start a new
+                                                entry.
 Record and a full queue                         Record dropped and counted ``overflow``.
 Result and a full statistics queue              The lane holds the result in its FIFO until the queue has room.
 Result and a full lane FIFO                     Result dropped and counted ``result_dropped``.

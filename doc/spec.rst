@@ -1240,6 +1240,13 @@ Bump feed points                           every bump covers a strap of its net,
 Hand-off views                             every port in each view, fast < typical < slow   ``make check_views``
 Equivalence of the routed netlist          the routed netlist equals the synthesized one    ``make equiv``
                                            and the RTL, with ``scan_en`` at 0
+Release 1.1 function                       model self-test, case freshness and sign-off's   ``make eco_function``
+                                           function checks pass on the patched copy
+Release 1.1 equivalence                    the ECO netlist before placement and the routed  ``make eco_equiv``,
+                                           one equal the reference synthesis and the        ``make eco_equiv_final``
+                                           patched RTL
+Release 1.1 layout                         slack, router violations and clock tree slew of  ``make eco_layout``,
+                                           the ECO layout as for release 1.0                ``make eco_clocks``
 =========================================  ===============================================  ==========================
 
 CI runs every check above on each commit, and the README gives their results.
@@ -1255,7 +1262,10 @@ held high in the workload run, the shares and the slack check on doctored
 summaries, the floorplan check on a layout with a rotated lane macro, a pin
 on M6 and a chain ending on a synchronizer, and the scan shift simulation on a
 netlist with a chain cut open, with a bypassed flop and with a wrong length in
-the chain list.
+the chain list. Of the release 1.1 checks, the model self-test failed with
+the release 1.0 set function in place of the new one, sign-off's bench
+check failed on one changed expected word of the patched copy, and the ECO
+equivalence proof failed on a fold cell changed from XNOR to XOR.
 
 12. RTL freeze
 ==============
@@ -1347,4 +1357,8 @@ same locked limits, the patched copy as its design, the reference synthesis
 as the netlist that the equivalence check compares with, and a frozen table.
 That table holds pins, pin order, outline, clock tree and placement to the
 start database and keeps the M8 and M9 layers, so that the grid is shown
-unchanged.
+unchanged. ``make signoff`` builds both releases from a clean checkout and
+judges release 1.1 with this configuration, and ``make signoff_1.0`` judges
+release 1.0 with its own. Release 1.1 passed with the release bars at commit
+fc5cb34 (run record "Release 1.1 sign-off"), with the setup and hold slack
+of release 1.0 and its IR drop within 0.01 percentage points.

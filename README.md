@@ -11,79 +11,150 @@ asynchronous clock. The block is one flat level, `ptpm`, on ASAP7 at
 
 ![Routed layout, registers coloured by unit](runs/layout.png)
 
-**Release 1.0: signed off at full load, `SIGNOFF PASS` with the release bars
-in run 33 at commit 6afac47.** Run 33 is `SIGNOFF_ARGS=--release make signoff`
-from a clean checkout of that commit with an empty build folder; its layout
-is that of flow commit f2e74a7 (run 31), whose DEF it rebuilt byte for byte.
-The figures of this page come from run 33 and that layout unless a row names
-another run (`runs/signoff_full_load.rst`). RTL freeze stands at commit
-c9866ec. The outline is fixed: core 340.74 x 170.37 um, die 342.90 x
-172.53 um (59,160.5 um2).
+**Release 1.1: signed off at full load, `SIGNOFF PASS` with the release bars
+in run 39 at commit fc5cb34.** Release 1.1 corrects the lane set at two
+lanes, so that a master's consecutive sequenceIds no longer meet in one lane
+set, and is built as an ECO of 44 cells on the routed database of release
+1.0, which stays as signed off (run 33, commit 6afac47). Run 39 is
+`SIGNOFF_ARGS=--release make signoff` from a clean checkout of commit
+fc5cb34 with an empty build folder, judging the configuration of release
+1.1 (`signoff/ptpm_eco.toml`). The figures of this page come from run 39
+unless a row names another run (`runs/release_1_1.rst`). The outline is that
+of release 1.0: core 340.74 x 170.37 um, die 342.90 x 172.53 um
+(59,160.5 um2).
 
 ## Targets and results
 
-The targets of the specification and what the runs measured are listed
-below.
+The targets of the specification and what the runs measured on release 1.1
+are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 640 ps | 0 ps | +15.6 ps (sign-off, functional mode); +11.8 ps in the flow's report | run 33, run 31 |
-| Hold at FF | 0 ps | +7.1 ps (sign-off, both modes); +6.5 ps in the flow's report | run 33, run 31 |
-| Router violations | 0 | 0; sign-off's routing check passes | runs 31 and 33 |
-| Full-load event rate | at least 1,350 M/s | 1,350.4 M/s | bench `workload` |
-| Dropped events at full load | 0 | 0 | bench `workload` |
-| Size | about 86,000 placed cells | 102,588 synthesized with the 24 macros, 123,328 routed (two lanes) | freeze synthesis, run 31 |
+| Setup at SS, 0.63 V, 100 C, 640 ps | 0 ps | +15.6 ps (sign-off, functional mode); +11.8 ps in the flow's report | run 39, run 37 |
+| Hold at FF | 0 ps | +7.1 ps (sign-off, both modes); +6.5 ps in the flow's report | run 39, run 37 |
+| New paths of the ECO | the flow's 10 ps setup margin | at least +54.6 ps setup at SS, +66.5 ps hold at FF | run 37 |
+| Router violations | 0 | 0; sign-off's routing check passes | runs 37 and 39 |
+| Frozen release 1.0 layout | pins, pin order, outline, clock tree, placement, M8 and M9 unchanged | unchanged; 44 cells added, none removed, resized or moved, 110 nets rerouted | run 39 |
+| Full-load event rate | at least 1,350 M/s | 1,350.4 M/s with planned keys (see below) | bench `workload`, run 39 |
+| Dropped events at full load | 0 | 0 with planned keys | bench `workload`, run 39 |
+| Size | about 86,000 placed cells | 102,588 synthesized with the 24 macros (release 1.0), 123,372 routed (two lanes) | freeze synthesis, run 37 |
 | SRAM macros | 28 planned | 24 (two lanes) | `runs/trial_synthesis.rst` |
 | Starting utilization, outline | 62%, 2:1 | 62.0%; core 340.74 x 170.37 um, die 342.90 x 172.53 um | freeze synthesis |
-| SLVT share | at most 32% | 18.4% of routed cells | `scripts/slvt_share.py`, run 31 |
+| SLVT share | at most 32% | 18.4% of routed cells (release 1.0; the ECO adds 44 LVT cells) | `scripts/slvt_share.py`, run 31 |
 | Flip-flops behind clock gates | at least 92% | 97.5% | `scripts/gating_share.py` |
 | Scan chains | 16, none crossing a clock | 15 x 1,844 and 1 x 670 flip-flops, each shifts its pattern | `make scan_shift`, `scripts/check_floorplan.py --chains` |
-| Clock-pin slew at TT | at most 60 ps | 38.2 ps worst (sign-off's clocks check) | run 33 |
-| Clock tree slew, every tree pin, both modes | at most 70 ps at each corner | 64.3 ps at SS, 48.9 ps at TT, 47.2 ps at FF | `scripts/check_clocks.py`, run 31 |
-| Port registers about the mean arrival | within 32 ps | 20.7 ps (sign-off); 21.0 ps at SS in the flow's report | run 33, run 31 |
-| `clk_core` insertion delay to flip-flops, SS | reported | 292 to 329 ps without derates, mean 303.2 ps in sign-off (468 to 513 ps before the SLVT tree) | clock tree report, run 31; run 33 |
+| Clock-pin slew at TT | at most 60 ps | 38.2 ps worst (sign-off's clocks check) | run 39 |
+| Clock tree slew, every tree pin, both modes | at most 70 ps at each corner | 64.3 ps at SS, 56.1 ps at TT, 57.0 ps at FF | `make eco_clocks` on the layout of run 37 |
+| Port registers about the mean arrival | within 32 ps | 20.8 ps (sign-off) | run 39 |
+| `clk_core` insertion delay to flip-flops, SS | reported | 291.7 to 329.2 ps without derates (291.6 to 329.1 ps in release 1.0) | clock tree report of the layout of run 37 |
 | SRAM enables only on access | none in idle | none in the idle window; every access has a known address | `make sram_enables` |
-| Standard-cell power, idle / partial load | 15% / 35% of full load | 12.2% / 17.7% (7.17 and 10.43 mW against 58.92 mW, TT) | `make power`, run 31 |
-| Power at full load, TT | reported | 110.57 mW in the steady full-load window: 58.92 mW standard cells, 51.65 mW macro Liberty power; 148.81 mW in sign-off's IR model, which adds the macros' access power | `make power`, run 33 |
-| Static IR drop at full load | at most 2.4% per rail | 2.05% VDD, 1.84% VSS, fed at 28 bumps a rail | run 33 |
-| Bench on gate-level netlists | every run passes | 22 of 22, synthesized and routed netlists, random and all-ones starts | run 33 |
-| Equivalence | proven | routed netlist equal to the synthesized one and to the RTL (`make equiv`); sign-off's equiv and RTL checks pass | run 33, CI |
-| Line and branch coverage | 90% | 98.5% lines, 98.5% branches | run 33, CI |
-| Mutants caught, all / control | 85% / 70% | 30 of 30, 20 of 20 | run 33, CI |
-| Hand-off views | readable without the sign-off installation, equal to the block's timing | plain SDC; slack per group and port within 2 ps in a fresh timer, models within 3 ps at nine probed ports | `make check_views`, run 31 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, 5 have nothing to judge | run 33, `runs/signoff_full_load.rst` |
+| Standard-cell power, idle / partial load | 15% / 35% of full load | 12.2% / 17.8% (7.18 and 10.43 mW against 58.73 mW, TT) | `make eco_power` on the layout of run 37 |
+| Power at full load, TT | reported | 110.83 mW in the steady full-load window: 58.73 mW standard cells, 52.11 mW macro Liberty power; 149.12 mW in sign-off's IR model, which adds the macros' access power | `make eco_power` on the layout of run 37; run 39 |
+| Static IR drop at full load | at most 2.4% per rail | 2.05% VDD, 1.83% VSS, fed at 28 bumps a rail | run 39 |
+| Bench on gate-level netlists | every run passes | 22 of 22, synthesized and routed netlists, random and all-ones starts | run 39 |
+| Equivalence | proven | ECO netlist before placement and routed netlist equal to the reference synthesis of release 1.1 and to its RTL (`make eco_equiv`, `make eco_equiv_final`); sign-off's equiv and RTL checks pass | run 37, run 39, CI |
+| Line and branch coverage | 90% | 98.5% lines, 98.5% branches | run 39, CI |
+| Mutants caught, all / control | 85% / 70% | 30 of 30, 20 of 20 | run 39, CI |
+| Hand-off views | readable without the sign-off installation, equal to the block's timing | plain SDC; slack per group and port within 2 ps in a fresh timer, models within 3 ps at nine probed ports, 1,668 ports | `make eco_check_views` on the layout of run 37 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 30 checks pass, 4 have nothing to judge | run 39, `runs/release_1_1.rst` |
 
 All timing and power figures rest on the SRAMs' typical-only views derated by
 10%, so paths and power through the macros are estimates. The level is flat,
 so there is no hierarchy to time flat.
 
+The full-load rate and the zero drops rest on planned keys: the workload's
+key planner skips every sequenceId whose lane set is live under either
+release. Real masters count their sequenceIds up by one. For such traffic the
+reference model estimates the lane losses per million events, with four
+sources and ports lagging by up to 64 record slots, at 4,560 evictions,
+3,255 silent replacements and 4,575 unmatched messages in release 1.1,
+against 5,015, 8,160 and 5,122 in release 1.0 (specification section 2.4,
+`make eco_loss_rate`). No RTL run measures that rate.
+
+## Release 1.1
+
+Release 1.0 took the lane set from hash bits 9 to 2 at two lanes, so hash
+bit 1 was unused and a master's Sync n + 2 replaced the entry of Sync n. A
+port that lagged by more than two Sync intervals then lost its residence
+results, and those of the ports downstream of it, without a count. Release
+1.1 takes the set as {h[9] ^ h[1], h[8:2]}, so one source's sequenceIds meet
+only 451 or more apart. The change is one function of the crossbar, and the
+table size is unchanged.
+
+![ECO cells (red) and their wires (blue) over the release 1.0 layout](runs/eco_layout.png)
+
+The RTL, model, testbench and cases of release 1.0 stay as they are. Every
+change to them is a patch in `eco/` that `make eco_source` applies to a copy
+in `build/eco/src`. The layout change is a set of scripted stages on the
+routed release 1.0 database before fillers (specification section 13): it
+adds a ten-cell XOR tree of hash bit 1 beside each port's queue head register
+and an XNOR fold in front of bit 7 of the port's set register, 44 cells in
+all, and moves, removes or resizes none. The router took up 92 touched nets
+and rerouted 18 more beside them. Two directed cases in the pairing run, a
+port five Sync intervals late and a port whose Follow_Ups alone are late,
+fail on the release 1.0 RTL and pass on release 1.1 (run 36,
+`runs/eco_function.rst`).
+
+The releases compare as listed below. The rows from `make power` play the
+patched workload on both layouts (`make eco_power_base` and `make eco_power`
+on the layout of run 37), because its keys are planned apart under either
+release. Sign-off's power and IR rows play each release's own workload.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Routed cells, cell area | 123,328, 19,911.2 um2 | 123,372, 19,918.9 um2 |
+| Setup at SS, sign-off | +15.6 ps (run 33) | +15.6 ps (run 39) |
+| Hold at FF, sign-off | +7.1 ps (run 33) | +7.1 ps (run 39) |
+| Full-load power, TT (`make power`) | 110.60 mW (58.73 + 51.87) | 110.83 mW (58.73 + 52.11) |
+| Idle power, TT | 10.28 mW | 10.28 mW |
+| Partial-load power, TT | 13.67 mW | 13.67 mW |
+| Power in sign-off's IR model | 148.81 mW (run 33) | 149.12 mW (run 39) |
+| Static IR drop, VDD / VSS | 2.05% / 1.84% (run 33) | 2.05% / 1.83% (run 39) |
+| `clk_core` insertion delay, SS | 291.6 to 329.1 ps | 291.7 to 329.2 ps |
+| ECO size | | 44 cells added, 0 removed, 0 resized, 0 moved, 110 nets rerouted |
+
+Each release is built from this repository:
+
+- Release 1.1: `make eco_layout` (the ECO stages, which first rebuild the
+  release 1.0 routed database), `make eco_function`, `make eco_views` and
+  `make eco_check_views`; `make signoff` runs every check and the whole
+  sign-off of release 1.1.
+- Release 1.0: `make gds`, `make views`; `make signoff_1.0` runs every check
+  and the whole sign-off of release 1.0.
+
 ## Release 1.0
 
-The release holds the frozen RTL of commit c9866ec and the layout of commit
+Release 1.0 holds the frozen RTL of commit c9866ec and the layout of commit
 f2e74a7: the M8 and M9 mesh of 2 um straps with VDD and VSS alternating every
 5 um, the SLVT clock tree, and the full-load power window of the testbench.
-Commit 6afac47 is the one that run 33 checked out and signed off; later
-commits change only documents and records.
+Commit 6afac47 is the one that run 33 checked out and signed off, with setup
++15.6 ps at SS, hold +7.1 ps at FF, 148.81 mW in sign-off's IR model and
+2.05% / 1.84% IR drop (`runs/signoff_full_load.rst`). Its files are unchanged
+since, and make still builds its final DEF byte for byte (run 39).
 
-`make views` builds the hand-off views from the routed database: GDS, LEF,
-Liberty timing models at SS, TT and FF, netlist, SPEF, and the constraints of
-both modes in plain SDC with every delay resolved. `make check_views` checks
-them against the block's own timing. The integration notes (`doc/integration.rst`)
-give pins, clocks and their insertion delay, port budgets, resets, modes and
-test pins, the bump places that the IR result needs, and the power of the
-three workloads.
+`make views` builds the hand-off views from a routed database (`make
+eco_views` for release 1.1): GDS, LEF, Liberty timing models at SS, TT and
+FF, netlist, SPEF, and the constraints of both modes in plain SDC with every
+delay resolved. `make check_views` checks them against the block's own
+timing. The integration notes (`doc/integration.rst`) give pins, clocks and
+their insertion delay, port budgets, resets, modes and test pins, the bump
+places that the IR result needs, and the power of the three workloads, for
+both releases.
 
-Known limits of the release:
+Known limits of both releases:
 
 - The SRAMs have typical-only timing views and no layout, so figures through
   them are estimates.
 - Sign-off's DRC check draws 126 of the die's 630 windows, also with the
   release bars; windows outside the draw were not checked.
-- At two lanes the block has 24 SRAM macros, not the 28 planned, and 123,328
-  routed cells against the estimate of about 86,000 (specification section
-  6.5).
+- At two lanes the block has 24 SRAM macros, not the 28 planned, and about
+  123,300 routed cells against the estimate of about 86,000 (specification
+  section 6.5).
 - The capture inputs carry 3,018 hold cells (0.359 mW at full load), the cost
   of the 0 ps minimum input delay on the capture buses.
+- With consecutive sequenceIds from several sources, keys of different
+  sources still share lane sets, and the model's loss estimate of section
+  2.4 of the specification stands for both releases.
 
 ## Repository
 
@@ -92,11 +163,12 @@ Known limits of the release:
 | `rtl/` | SystemVerilog, one module per file; top `ptpm.sv` |
 | `tb/` | self-checking testbench and the project's own macro and clock-gate models |
 | `model/` | Python reference model, test-case generator, Murphi models |
+| `eco/` | release 1.1 patches of RTL, model, testbench and cases, and its design file |
 | `tests/cases/` | generated test cases read by the testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, as sign-off reads them |
 | `flow/` | one OpenROAD Tcl script per layout stage, views and reports |
 | `tools/` | synthesis script, tool commands and tool versions |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
 | `scripts/` | the project's own checks and pictures |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures, recorded figures |
@@ -107,7 +179,8 @@ The flow needs the installed synthesis, place-and-route, simulation and
 equivalence tools listed with their versions in `tools/README.rst`, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA, Verilator,
 Python 3 and the sign-off command `signoff`. Only a `SIGNOFF PASS` from
-`signoff run signoff/ptpm.toml` counts as signed off.
+`signoff run signoff/ptpm_eco.toml` (release 1.1) or `signoff run
+signoff/ptpm.toml` (release 1.0) counts as signed off.
 
 ## Test command
 
@@ -117,57 +190,75 @@ make check
 
 It runs `scripts/check.sh`, which prints one verdict a step and a closing
 count. The steps are the model's self-checks, a comparison of the committed
-test cases with a fresh generation, `signoff run signoff/ptpm.toml --only
-lock,design,bench,coverage,mutants`, the four-state simulation of the reset
-runs, the SRAM enable checks, the flow at full size through routing, the
-repair stage and the GDS, the equivalence proof of the routed netlist, the
-floorplan, scan-chain and scan-enable checks of the placed and routed DEFs,
-placed, clock-tree and routed slack and the router's violations against
-`signoff/pending`, the clock tree slew at every corner in both modes, the
-bump feed points, the hand-off views and their check against the block's
-timing, the workload power ratios, the scan shift simulation of the placed
-netlist, the clock-gating and SLVT shares, and sign-off's early check of the
-placed DEF. A full run from a fresh clone took 17 to 23 minutes on 15 cores.
+test cases with a fresh generation, the flow at full size through routing,
+the repair stage and the GDS, then release 1.1 on a patched copy: its model
+self-test, case freshness check and `signoff run signoff/ptpm_eco.toml --only
+lock,design,bench,coverage,mutants` (`make eco_function`) and the ECO stages
+on the routed release 1.0 database to a GDS (`make eco_layout`). Then come
+`signoff run signoff/ptpm.toml --only lock,design,bench,coverage,mutants`, the
+four-state simulation of the reset runs, the SRAM enable checks, the
+equivalence proof of the routed netlist, the floorplan, scan-chain and
+scan-enable checks of the placed and routed DEFs, placed, clock-tree and
+routed slack and the router's violations against `signoff/pending`, the
+clock tree slew at every corner in both modes, the bump feed points, the
+hand-off views and their check against the block's timing, the workload
+power ratios, the scan shift simulation of the placed netlist, the
+clock-gating and SLVT shares, sign-off's early check of the placed DEF, and
+for release 1.1 the equivalence proofs of the ECO netlist before placement
+and of its routed netlist, its routed slack, router violations and clock
+tree slew. A full run from a fresh clone with an empty HOME took 37 minutes on 15 cores
+at commit fcb8837, beside a sign-off run.
 `make model` runs the Murphi models outside CI (about four minutes).
 
-`make signoff` runs the same steps from a clean checkout, with the whole
-sign-off run `signoff run signoff/ptpm.toml -j 5` in place of its subset run,
-and passes only on a `SIGNOFF PASS` line. `SIGNOFF_ARGS=--release` adds the
-release bars. It takes about two hours and up to 30 GB of memory.
+`make signoff` runs the same steps from a clean checkout and, once both
+layouts are built, the whole sign-off run `signoff run
+signoff/ptpm_eco.toml -j 5` beside them in place of the release 1.1 subset
+run, and passes only on its `SIGNOFF PASS` line. `make signoff_1.0` does the
+same with the release 1.0 configuration. `SIGNOFF_ARGS=--release` adds the
+release bars. A run takes about two hours (7,101 s for run 39) and up to 30 GB of memory.
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table, the
-reference model and both Murphi models, the frozen RTL with its 24 macros,
-the testbench with eleven runs passing on RTL and gate-level netlists, both
-constraint sets, the flow through scan stitching, the SLVT clock tree,
-routing and the repair stage to a GDS with no router violation, the clock
-tree slew check at every corner in both modes, the power grid rebuilt for
-full-load current, power and IR on the steady full-load window, the hand-off
-views with plain-SDC constraints and their check against the block's own
-timing, the equivalence proof of the routed netlist in CI, and the whole
-sign-off: `make signoff` with `SIGNOFF PASS` and the release bars in run 33,
-with the figures of the layout recorded in `runs/signoff.csv` by run 32,
-compared by run 33's record check, and written again unchanged by run 34, a
-whole `--record` run on the same build that also ended in `SIGNOFF PASS`.
-`signoff/pending` is empty.
+Closed in release 1.1: the set fold of hash bit 1 as patches on a copy, one
+set function in the model for both releases with the planner and order
+checks under both, two directed cases of a lagging port that fail on release
+1.0 and pass on 1.1, the model's loss-rate estimate for both set functions,
+the ECO stages on the routed release 1.0 database with both equivalence
+proofs, a separate sign-off configuration with a frozen table, the views and
+their check on the ECO database, and the whole sign-off: `make signoff` with
+`SIGNOFF PASS` and the release bars in run 39, its record check comparing
+the figures that run 38 recorded in `runs/signoff.csv`. Release 1.0 stays
+closed as before: specification and interface, design review, reference
+model and both Murphi models, frozen RTL, testbench, constraints, flow,
+grid, power and IR at full load, hand-off views, and its whole sign-off
+(run 33, `make signoff` at commit 6afac47, which `make signoff_1.0` now
+runs; that target was not run again since). `signoff/pending` is empty.
 
 Open:
 
 - Hold at the fast corner is met by +7.1 ps and the VDD drop stands at
   2.05% against 2.4%, the smallest margins of the block. The worst VDD
   drop lies at a trunk clock buffer in the lane logic beside lane 1.
+- With consecutive sequenceIds from several sources and ports that lag,
+  keys of different sources still share lane sets: with four sources and a
+  lag of up to 64 record slots the model estimates 4,560 evictions and 3,255
+  silent replacements per million events in release 1.1. The table size is
+  unchanged in this release.
 - Sign-off's RTL check rests 49 of 88,804 compare points (the percentile
-  adder) on random runs; the project's own equivalence proof covers them in
-  full. Its first RTL reader needs more than the machine's free memory and
-  is stopped on every whole run, so the check passes on its second reader.
+  adder) on random runs in release 1.0; the project's own equivalence
+  proofs cover them in full. Its first RTL reader needs more than the
+  machine's free memory and is stopped on every whole run, so the check
+  passes on its second reader.
 - Sign-off's DRC check runs the deck on a draw of 126 of the die's 630
-  windows; windows outside the draw were not checked on this layout.
+  windows; windows outside the draw were not checked on either layout.
 - The SRAMs have typical-only timing views and no layout, so paths, power
   and IR through them are estimates.
-- At two lanes the block has 24 SRAM macros, not the 28 planned, and 123,328
-  routed cells against the estimate of about 86,000 (specification section
-  6.5).
+- At two lanes the block has 24 SRAM macros, not the 28 planned, and about
+  123,300 routed cells against the estimate of about 86,000 (specification
+  section 6.5).
 - The plain timer of the views check cannot time shift mode, because it
   passes no edge through a clock gate whose test enable is held, so shift
   timing is checked in the router alone.
+- On release 1.0 the patched testbench's drops run also fails, because its
+  burst keys are chosen by the release 1.1 set and meet in pairs under 1.0;
+  only the workload is planned for both releases.
