@@ -82,6 +82,7 @@ KINDS = [
     ("scan_repeater", "Scan repeaters"),
     ("tie", "Tie cells"),
     ("antenna", "Antenna diodes"),
+    ("eco", "ECO cells"),
     ("removed_buffer", "Removed buffers and inverters"),
     ("removed_logic", "Gates replaced by repair logic"),
     ("removed_tie", "Ties removed at stitching"),
@@ -340,6 +341,8 @@ def removed_at(name):
 
 
 def added_kind(name, master, stage):
+    if name.startswith("eco_") and stage == "13_final":
+        return "eco"
     if master.startswith(("TIEHI", "TIELO")):
         return "tie"
     if re.fullmatch(r"hold\d+", name):
@@ -639,6 +642,9 @@ total_power = sum(power[name] for name in final)
 kind_lines = []
 for kind, label in KINDS:
     count, area, watts = by_kind[kind]
+    # A layout without an ECO keeps the table of release 1.0
+    if kind == "eco" and not kind_stages[kind]:
+        continue
     stages = ", ".join(f"{stage} {number(abs(value))}" for stage, value in
                        sorted(kind_stages[kind].items(), key=lambda item: STAGES.index(item[0])))
     kind_lines.append([label, number(count), f"{area:,.1f}", f"{watts * 1e3:.3f}" if count > 0 else "",
@@ -716,5 +722,10 @@ with open(folder / "cells.tsv", "w") as listing:
         listing.write(f"{row['name']}\t{row['master']}\t{row['stage']}\t{row['kind']}\t{unit}\t"
                       f"{row['area']:.4f}\t{watts}\n")
 
+with open(folder / "units.tsv", "w") as listing:
+    listing.write("instance\tunit\n")
+    for name in sorted(final):
+        listing.write(f"{name}\t{final_units[name]}\n")
+
 print(text, end="")
-print(f"layout cells: pass, {number(difference)} added cells in {len(KINDS)} kinds, listed in {folder}")
+print(f"layout cells: pass, {number(difference)} added cells in {len(kind_lines) - 1} kinds, listed in {folder}")
