@@ -293,3 +293,6 @@ $(BUILD)/reports/final.png: $(STAMPS)/final_picture.sum
 include flow/views.mk
 include flow/eco.mk
 include flow/eco_release.mk
+include flow/r12.mk
+include flow/breakdown.mk
+include flow/checks12.mk
