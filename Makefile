@@ -24,7 +24,7 @@ export BUILD THREADS
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route gds final check_floorplan check_chains four_state sram_enables check signoff signoff_1.0 model clean FORCE
+.PHONY: synth floorplan place cts route gds final check_floorplan check_chains four_state sram_enables check signoff signoff_1.1 signoff_1.0 model clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/7_scan.odb
@@ -96,10 +96,13 @@ layout_cells:
 check:
 	scripts/check.sh
 
-# The same checks with the whole sign-off run of release 1.1 in place of its
-# subset, or with that of release 1.0
+# The same checks with the whole sign-off run of release 1.2, or with that of
+# release 1.1 or 1.0
 signoff:
 	scripts/check.sh --whole
+
+signoff_1.1:
+	SIGNOFF_CONFIG=signoff/ptpm_eco.toml scripts/check.sh --whole
 
 signoff_1.0:
 	SIGNOFF_CONFIG=signoff/ptpm.toml scripts/check.sh --whole

@@ -19,8 +19,9 @@ r12:
 
 # The netlist is the reference synthesis of release 1.1, taken over by content
 r12_netlist: eco_synth
-	@mkdir -p $(R12_BUILD)
+	@mkdir -p $(R12_BUILD)/reports
 	@cmp -s $(ECO_SYNTH)/1_synth.v $(R12_BUILD)/1_synth.v || cp $(ECO_SYNTH)/1_synth.v $(R12_BUILD)/1_synth.v
+	@cp $(ECO_SYNTH)/reports/synth_results.txt $(R12_BUILD)/reports/synth_results.txt
 
 r12_place: $(R12_BUILD)/9_detail_place.odb $(R12_BUILD)/reports/9_place_summary.txt
 r12_cts:   $(R12_BUILD)/10_cts.odb $(R12_BUILD)/reports/10_cts_clocks.txt
@@ -31,6 +32,10 @@ r12_gds:   $(R12_BUILD)/final.gds $(R12_BUILD)/reports/final.png $(R12_BUILD)/re
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
+
+# Runs of the release 1.0 rules on the release 1.2 folder (power, views) see
+# none of the rules below, so that each file there keeps one recipe
+ifneq ($(abspath $(BUILD)),$(abspath $(R12_BUILD)))
 
 define r12_stamp
 	@mkdir -p $(@D)
@@ -77,6 +82,8 @@ $(R12_BUILD)/stamps/13_final.sum: $(R12_BUILD)/12_arrival.odb $(R12_FLOW)/final.
 $(R12_BUILD)/final.def: $(R12_BUILD)/stamps/13_final.sum
 	$(call r12_layout,final,13_final)
 
+$(R12_BUILD)/13_final.odb $(R12_BUILD)/final.v: $(R12_BUILD)/final.def ;
+
 # ------------------------------------------------------------------------------
 # Reports, GDS and picture, by the release 1.0 scripts
 # ------------------------------------------------------------------------------
@@ -118,6 +125,20 @@ $(R12_BUILD)/stamps/final_picture.sum: $(R12_BUILD)/final.gds flow/picture.py FO
 $(R12_BUILD)/reports/final.png: $(R12_BUILD)/stamps/final_picture.sum
 	$(PYTHON_EXE) flow/picture.py $(R12_BUILD)/final.gds $@ > $(R12_BUILD)/logs/final_picture.log 2>&1 \
 	  || (tail -20 $(R12_BUILD)/logs/final_picture.log; exit 1)
+
+endif
+
+# ------------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ------------------------------------------------------------------------------
+
+.PHONY: r12_equiv
+
+# Against the patched RTL, register by register through the reference
+# synthesis that the layout started from
+r12_equiv: r12_netlist $(R12_BUILD)/final.v
+	THREADS=$(ECO_EQUIV_THREADS) tools/equiv.sh routed $(R12_BUILD)/final.v $(R12_BUILD)/1_synth.v \
+	  $(ECO_HINTS) $(R12_BUILD)/equiv $$(ls $(ECO_SOURCE)/rtl/*.sv | sort)
 
 # ------------------------------------------------------------------------------
 # Power, clocks and views as for release 1.1

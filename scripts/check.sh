@@ -7,12 +7,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # With --whole the command's subset run of the configuration judged whole
-# gives way to its whole run, at the end. Release 1.1 is judged by default.
+# gives way to its whole run, at the end. Release 1.2 is judged by default.
 whole=0
 if [ "${1:-}" = "--whole" ]; then
   whole=1
 fi
-whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_eco.toml}
+whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_r12.toml}
 
 passed=0
 failed=0
@@ -37,16 +37,21 @@ step model_self_test python3 model/test_model.py
 step cases_current   scripts/cases_current.sh
 
 # Flow at full size, through routing and the GDS, then the release 1.1 ECO on
-# its routed database
+# its routed database and the release 1.2 layout of the same netlist
 step flow            make "${FLOW_TARGET:-gds}"
 eco_checks=lock,design,bench,coverage,mutants
-if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_eco.toml ]; then
+if [ "$whole" -eq 1 ] && [ "$whole_config" != signoff/ptpm.toml ]; then
   eco_checks=
 fi
 step eco_function    make eco_function ECO_CHECKS="$eco_checks"
 step eco_layout      make eco_layout
+step r12_layout      make r12
 
-# The whole sign-off run starts as soon as both layouts are built and runs
+# Releases 1.0 and 1.1 as run 39 built them, whatever release 1.2 changed
+step release_defs          make release_defs
+step release_defs_selftest make release_defs_selftest
+
+# The whole sign-off run starts as soon as the layouts are built and runs
 # beside the other checks, because it takes most of the time
 whole_log=build/signoff/$(basename "$whole_config" .toml).log
 if [ "$whole" -eq 1 ]; then
@@ -91,6 +96,21 @@ step eco_equiv_final make eco_equiv_final
 step eco_routed_slack python3 scripts/check_slack.py --stage routed build/eco/layout/reports/13_final_summary.txt
 step eco_router_drc  python3 scripts/check_route.py build/eco/layout/reports/eco.txt
 step eco_clock_slew  make eco_clocks
+
+# Release 1.2 proof, layout checks and clock arrival against release 1.1
+step r12_equiv        make r12_equiv
+step r12_routed_chains python3 scripts/check_floorplan.py --chains --report build/r12/reports/scan_chains.txt \
+  build/r12/final.def
+step r12_routed_slack python3 scripts/check_slack.py --stage routed build/r12/reports/13_final_summary.txt
+step r12_router_drc   python3 scripts/check_route.py build/r12/reports/12_eco.txt
+step r12_clock_slew   make r12_clocks
+step r12_views        make r12_check_views THREADS=4 -j 4
+step compare_clocks_selftest make compare_clocks_selftest
+step compare_clocks   make compare_clocks
+step eco_power        make eco_power THREADS=4
+step r12_power        make r12_power THREADS=4
+step r12_targets      python3 scripts/release_targets.py build/eco/layout build/r12
+step r12_slvt_share   python3 scripts/slvt_share.py build/r12/reports/13_final_summary.txt
 
 # Whole sign-off, signed off only on a SIGNOFF PASS line
 whole_signoff() {

@@ -122,7 +122,7 @@ proc insert_delay {clock masters} {
   set index [llength $masters]
   foreach master [lreverse $masters] {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${clock}_arrival_$index]
-    set net  [odb::dbNet_create $block ${clock}_arrival_$index]
+    set net  [odb::dbNet_create $block ${clock}_arrival_net_$index]
     $cell setLocation {*}$place
     $cell setPlacementStatus PLACED
     $next disconnect
@@ -146,7 +146,7 @@ proc remove_delay {clock count} {
   }
   for {set index 1} {$index <= $count} {incr index} {
     set cell [$block findInst ${clock}_arrival_$index]
-    set net  [$block findNet ${clock}_arrival_$index]
+    set net  [$block findNet ${clock}_arrival_net_$index]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $net
   }
