@@ -21,6 +21,10 @@ kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 rm -rf "$work"
 mkdir -p "$work/cells"
 
+# A routed netlist holds fillers and taps, which have no pins and no model
+grep -vE '^ +(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$' "$netlist" > "$work/netlist.v"
+netlist=$work/netlist.v
+
 # ------------------------------------------------------------------------------
 # Cell models
 # ------------------------------------------------------------------------------
