@@ -141,6 +141,19 @@ r12_equiv: r12_netlist $(R12_BUILD)/final.v
 	  $(ECO_HINTS) $(R12_BUILD)/equiv $$(ls $(ECO_SOURCE)/rtl/*.sv | sort)
 
 # ------------------------------------------------------------------------------
+# Scan shift of the routed netlist
+# ------------------------------------------------------------------------------
+
+.PHONY: r12_scan_shift
+
+# The chains keep the order of the placement stitch, and the routed netlist
+# with its hold cells is shifted through the chain list traced on the routed DEF
+r12_scan_shift: $(R12_BUILD)/final.v
+	python3 scripts/check_floorplan.py --above-only --chains --report $(R12_BUILD)/reports/scan_chains.txt \
+	  $(R12_BUILD)/final.def > $(R12_BUILD)/reports/scan_chains_check.txt
+	THREADS=$(THREADS) tools/scan_shift.sh $(R12_BUILD)/final.v $(R12_BUILD)/reports/scan_chains.txt $(R12_BUILD)/scan_shift
+
+# ------------------------------------------------------------------------------
 # Power, clocks and views as for release 1.1
 # ------------------------------------------------------------------------------
 

@@ -99,8 +99,10 @@ step eco_clock_slew  make eco_clocks
 
 # Release 1.2 proof, layout checks and clock arrival against release 1.1
 step r12_equiv        make r12_equiv
-step r12_routed_chains python3 scripts/check_floorplan.py --chains --report build/r12/reports/scan_chains.txt \
-  build/r12/final.def
+step r12_floorplan    python3 scripts/check_floorplan.py --above-only build/r12/9_detail_place.def
+step r12_routed_chains python3 scripts/check_floorplan.py --above-only --chains \
+  --report build/r12/reports/scan_chains.txt build/r12/final.def
+step r12_scan_shift   make r12_scan_shift
 step r12_routed_slack python3 scripts/check_slack.py --stage routed build/r12/reports/13_final_summary.txt
 step r12_router_drc   python3 scripts/check_route.py build/r12/reports/12_eco.txt
 step r12_clock_slew   make r12_clocks

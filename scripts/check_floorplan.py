@@ -141,7 +141,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(design, sizes, core, failures, figures):
+def check_outline(design, sizes, core, failures, figures, above_only=False, most=UTILIZATION_MAX):
     dbu = design["dbu"]
     x1, y1, x2, y2 = design["die"]
     aspect = (x2 - x1) / (y2 - y1)
@@ -163,8 +163,11 @@ def check_outline(design, sizes, core, failures, figures):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilization = 100.0 * used / core_area
     figures["utilization_pct"] = f"{utilization:.1f}"
-    if not UTILIZATION <= utilization <= UTILIZATION_MAX:
-        failures.append(f"utilization: {utilization:.1f}% of the core, outside {UTILIZATION} to {UTILIZATION_MAX}%")
+    if above_only:
+        if utilization > most:
+            failures.append(f"utilization: {utilization:.1f}% of the core, over {most}%")
+    elif not UTILIZATION <= utilization <= most:
+        failures.append(f"utilization: {utilization:.1f}% of the core, outside {UTILIZATION} to {most}%")
 
 
 def check_keepouts(design, sizes, failures, figures):
@@ -484,6 +487,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains and trace them")
     parser.add_argument("--report", help="chain list to compare with the traced chains")
+    # The floor belongs to the freeze netlist that fixed the outline. A later
+    # layout of that outline may need less area, so it is bounded from above.
+    parser.add_argument("--above-only", action="store_true", help="no utilization floor, only the ceiling")
+    parser.add_argument("--max-utilization", type=float, default=UTILIZATION_MAX, help="utilization ceiling in percent")
     arguments = parser.parse_args()
 
     design = read_def(arguments.def_file)
@@ -497,7 +504,7 @@ def main():
 
     failures = []
     figures = {}
-    check_outline(design, sizes, core, failures, figures)
+    check_outline(design, sizes, core, failures, figures, arguments.above_only, arguments.max_utilization)
     check_keepouts(design, sizes, failures, figures)
     check_pins(design, failures, figures)
     check_orientations(design, failures, figures)

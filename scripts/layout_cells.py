@@ -77,6 +77,7 @@ KINDS = [
     ("electrical", "Slew and load buffers"),
     ("port_buffer", "Port buffers"),
     ("clock_buffer", "Clock tree buffers"),
+    ("clock_delay", "Clock arrival delay"),
     ("clock_gate", "Cloned clock gates"),
     ("scan_buffer", "Scan port buffers"),
     ("scan_repeater", "Scan repeaters"),
@@ -357,6 +358,8 @@ def added_kind(name, master, stage):
         return "hold_other"
     if name.startswith("clkbuf_"):
         return "clock_buffer"
+    if re.fullmatch(r"clk_(core|host)_arrival_\d+", name):
+        return "clock_delay"
     if re.fullmatch(r"scan_(in|out)_buffer_\d+", name):
         return "scan_buffer"
     if re.fullmatch(r"scan_hop_buffer_\d+", name):

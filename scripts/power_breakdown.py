@@ -57,6 +57,7 @@ KINDS = [
     ("electrical", "Slew and load buffers"),
     ("port_buffer", "Port buffers"),
     ("clock_buffer", "Clock tree buffers"),
+    ("clock_delay", "Clock arrival delay"),
     ("clock_gate", "Cloned clock gates"),
     ("scan_buffer", "Scan port buffers"),
     ("scan_repeater", "Scan repeaters"),

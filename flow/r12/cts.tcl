@@ -70,7 +70,15 @@ foreach inst [$block getInsts] {
 # at the slow one; the limit covers the inner nets of the tree too
 set_max_transition -clock_path 70 [all_clocks]
 
-clock_tree_synthesis {*}[clock_tree_limits 25 60] -buf_list $clock_buffers
+# Release 1.1 bounded the tree to 25 ps of skew and aimed at 60 ps at the
+# registers, and balancing and short leaves then cost 3,243 buffers. A skew
+# bound of 40 ps, within the builder's own estimate of 57 ps of room, and an
+# aim of 66 ps at the slow corner (about 52 ps at the typical one) leave
+# 1,892 buffers and an earlier tree, which the arrival stage delays back to
+# release 1.1.
+set tree_skew_ps 40
+set tree_slew_ps 66
+clock_tree_synthesis {*}[clock_tree_limits $tree_skew_ps $tree_slew_ps] -buf_list $clock_buffers
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
