@@ -21,7 +21,7 @@ compare_clocks:
 # Arguments: case name, reference, bad copy, line the rejection must print.
 # The tool must exit nonzero and name the fault, so a crash is no pass.
 define reject_clocks
-	@python3 scripts/compare_clocks.py $(CLOCKS_CASES)/$(2) $(CLOCKS_CASES)/$(3) > $(CHECKS12)/compare_clocks/$(1).log 2>&1 \
+	@python3 scripts/compare_clocks.py --judge-tree $(CLOCKS_CASES)/$(2) $(CLOCKS_CASES)/$(3) > $(CHECKS12)/compare_clocks/$(1).log 2>&1 \
 	  && { cat $(CHECKS12)/compare_clocks/$(1).log; echo "compare_clocks_selftest $(1): FAIL, accepted"; exit 1; } \
 	  || grep -Eq '$(4)' $(CHECKS12)/compare_clocks/$(1).log \
 	  || { cat $(CHECKS12)/compare_clocks/$(1).log; echo "compare_clocks_selftest $(1): FAIL, rejected for another reason"; exit 1; }

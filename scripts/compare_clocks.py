@@ -20,6 +20,10 @@ parser.add_argument("layout", help="layout folder, or the matching file")
 parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps")
 parser.add_argument("--slew", type=float, default=40.0, help="clock slew at which the models are read, in ps")
 parser.add_argument("--names", default="1.1,1.2", help="column titles of the reference and the layout")
+# The parent balances to the mean register arrival. The models' tree paths
+# are the earliest and latest clock pins, SRAM pins among them, so they are
+# shown beside it and judged only when asked.
+parser.add_argument("--judge-tree", action="store_true", help="hold the models' tree paths to the limit too")
 arguments = parser.parse_args()
 
 names = arguments.names.split(",")
@@ -281,13 +285,17 @@ for key in wanted:
         continue
     difference = new - old
     verdict = "pass"
-    if abs(difference) > arguments.limit + 1e-9:
+    if source.startswith("model") and not arguments.judge_tree:
+        verdict = "shown"
+    elif abs(difference) > arguments.limit + 1e-9:
         verdict = "FAIL"
         over += 1
     print(f"{clock:<9} {corner:<8} {source:<19} {old:8.2f} {new:8.2f} {difference:+7.2f}  {verdict}")
 
 print()
-print(f"{len(wanted)} figures, {over} over {arguments.limit:.1f} ps, {missing} missing, {len(problems)} unread files")
+judged = len([key for key in wanted if arguments.judge_tree or not key[2].startswith("model")])
+print(f"{len(wanted)} figures, {judged} judged, {over} over {arguments.limit:.1f} ps, {missing} missing, "
+      f"{len(problems)} unread files")
 if over or missing or problems:
     print("compare_clocks: FAIL")
     sys.exit(1)
