@@ -157,8 +157,11 @@ r12_scan_shift: $(R12_BUILD)/final.v
 # Power, clocks and views as for release 1.1
 # ------------------------------------------------------------------------------
 
+# The activity and the database are held as found for the power rules, which
+# then see nothing newer than an earlier report, so the reports go first
 r12_power: $(ECO_SOURCE)/tools/power_activity.sh
 	$(call eco_activity,$(R12_BUILD)/final.v,$(R12_BUILD)/power)
+	@rm -f $(foreach run,$(ECO_RUNS),$(R12_BUILD)/reports/power_$(run).rpt)
 	@$(MAKE) --no-print-directory power BUILD=$(R12_BUILD) $(R12_HOLD) \
 	  $(foreach run,$(ECO_RUNS),-o $(R12_BUILD)/power/$(run).vcd)
 
