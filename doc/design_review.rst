@@ -186,6 +186,28 @@ ECO-5  The final database has fillers in every free    major     The frozen star
        nets (DRT-1231), and a repair limited to                  the touched ones are listed, every failing
        touched paths misses a neighbour that moved.              endpoint is repaired with the start cells
                                                                  fixed, and M8 and M9 are frozen layers.
+PR-1   A new tree moves the clock arrival that the     critical  The arrival stage delays each tree at its     compare_clocks on the flow's
+       parent is balanced to. A change of buffer                 clock pin so that the mean register arrival   clock report, the hand-off
+       threshold voltage alone moved it by about                 of clk_core and clk_host stays within 5 ps    constraints and the models
+       90 ps, and a tree 15 ps late at FF gives a                of release 1.1 at SS, TT and FF. The port     against release 1.1; make
+       parent balanced to 1.1 -1.2 ps of hold on                 budgets of the hand-off constraints are       r12_check_views on the 1.2
+       the capture buses.                                        unchanged.                                    database (run 42)
+PR-2   The levers sit in scripts that rebuild          major     Release 1.2 has its own build folder, stage   make release_defs and its
+       releases 1.0 and 1.1, so an edit for 1.2                  scripts (flow/r12) and hooks                  self-test, which fails on a
+       moves 1.0, the 1.1 start and the baseline.                (tools/hooks_r12.tcl), which the earlier      DEF with one character
+                                                                 stages never read.                            changed (run 42)
+PR-3   Chains reordered after the tree would ship      major     The chains keep the placement stitch, and     make r12_scan_shift on the
+       unshifted, since the shift simulation runs                the routed netlist is shifted through the     routed netlist, routed chain
+       the placed netlist.                                       chains traced on the routed DEF.              check: 16 chains (run 42)
+PR-4   Zero-delay power cannot credit logic changes,   major     No lever of the release changes the logic by  the caveat beside each power
+       so a slower recipe can meet 10% on paper                  itself. The repairs after the new tree size   figure of release 1.2 in the
+       while glitch power rises unseen.                          the logic anew, and glitch power is modeled   levers record and README
+                                                                 in neither release's figure.
+PR-5   The 62% floor of the floorplan check rejects    moderate  The floor stays for the freeze netlist. For   check_floorplan.py
+       recovered area.                                           release 1.2 the utilization is bounded from   --above-only on the 1.2
+                                                                 above only, and the outline is held by the    placed and routed DEFs, seen
+                                                                 check and sign-off's die area goal.           to fail under a 60% ceiling;
+                                                                                                               sign-off goals (run 42)
 =====  ==============================================  ========  ============================================  ==============================
 
 2. Coverage so far
@@ -242,3 +264,12 @@ nets rerouted beyond the touched ones, found no failing endpoint to repair,
 and passed sign-off's frozen, equiv, slack, routing and placement checks
 (ECO-5), which run 39 repeated with every other check (run record "Release
 1.1 sign-off").
+
+For release 1.2, run 41 (run record "Release 1.2 power levers") tried the
+levers in the order of the breakdown of run 40, and run 42 built the layout
+that the release takes. Its clock arrival stays within 3.5 ps of release 1.1
+in the flow's clock report (PR-1), the release 1.0 and 1.1 DEFs keep the
+checksums of run 39 and the check rejects a changed copy (PR-2), the routed
+netlist shifts through its 16 chains (PR-3), the power figures carry the
+caveat on glitch power (PR-4), and the floorplan check bounds the utilization
+from above only (PR-5).

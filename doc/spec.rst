@@ -1362,3 +1362,94 @@ judges release 1.1 with this configuration, and ``make signoff_1.0`` judges
 release 1.0 with its own. Release 1.1 passed with the release bars at commit
 fc5cb34 (run record "Release 1.1 sign-off"), with the setup and hold slack
 of release 1.0 and its IR drop within 0.01 percentage points.
+
+14. Release 1.2
+===============
+
+14.1 Scope
+----------
+
+Release 1.2 keeps the function and the abstract of release 1.1 and spends
+less power in the standard cells. It is a new layout of the reference
+synthesis of release 1.1, not an ECO, since most of the power that a layout
+can save lies in the clock tree, which an ECO cannot rebuild. The RTL, the
+testbench, the cases and the release 1.1 patches are unchanged. The outline,
+pins and pin order, macro origins and orientations, the M8 and M9 grid and the
+bump plan are those of release 1.1.
+
+Release 1.2 is built in ``build/r12`` by the stage scripts in ``flow/r12``
+and the settings in ``tools/hooks_r12.tcl``, which the stages of releases 1.0
+and 1.1 never read. A change for release 1.2 therefore cannot rebuild the
+earlier releases differently. The reports, power runs and views share the
+release 1.0 scripts, so that the releases are measured alike. ``make check``
+and ``make signoff`` compare the final DEFs of releases 1.0 and 1.1 with the
+checksums of their release runs and fail on a difference.
+
+14.2 Clock tree and arrival
+---------------------------
+
+The parent clocks the MAC and the host registers at the block's mean register
+clock arrival, and every port budget of the hand-off constraints counts from
+it. The mean arrival of ``clk_core`` and ``clk_host`` at SS, TT and FF must
+therefore stay within 5 ps of release 1.1, which is given below (integration
+notes, section 8).
+
+=========  ======  ======  ======
+Clock      SS      TT      FF
+=========  ======  ======  ======
+clk_core   301.5   230.1   191.6
+clk_host   150.4   116.7   99.1
+=========  ======  ======  ======
+
+The tree is built with a skew bound of 40 ps and a slew aim of 66 ps at the
+registers at SS (about 52 ps at TT), where release 1.1 used 25 ps and 60 ps.
+The tree then needs 1,892 buffers for ``clk_core`` in place of 3,243, and
+arrives about 31 ps early at SS. After the repair on extracted wires, the
+arrival stage measures each mean arrival at the three corners and puts one
+or two buffers in front of the tree's first cell, chosen from the BUFx2 to
+BUFx5 cells of the three threshold voltages, so that the largest distance
+from the table above is least. Every register of a clock moves alike, so
+skew and the paths between registers do not change. A tree that is early at
+one corner and late at another cannot be mended there, so the lower levels
+of the tree stay in SLVT, whose delay changes least between corners.
+
+14.3 Targets
+------------
+
+The targets of release 1.2 are listed below. Power is measured as for release
+1.1: the patched workload, the steady window, the typical corner and the
+activity of a gate-level run of the routed netlist, with release 1.1 measured
+again in the same build. Glitch power is not modeled, in either release.
+
+==============================================  =========================================
+Figure                                          Release 1.2 target
+==============================================  =========================================
+Standard-cell power at full load                at most 52.9 mW, 10% under release 1.1
+Idle and partial load                           at most 15% and 35% of full load, and no
+                                                more mW than release 1.1 (7.18, 10.43 mW)
+Mean register arrival, both clocks, each corner within 5 ps of release 1.1
+Setup at SS in sign-off, functional mode        at least +10 ps
+Hold at FF in sign-off, both modes              at least +5 ps
+Routed standard cells and cell area             no more than release 1.1 (123,372;
+                                                19,918.9 um2)
+Static IR drop per rail                         at most 2.4%
+Other targets of this specification             as for release 1.1
+==============================================  =========================================
+
+The floorplan check holds the freeze netlist, which fixed the outline, to
+62% starting utilization or more. Release 1.2 keeps that outline exactly, so
+its placed utilization is reported and bounded only from above (72%), and the
+outline is held by the check and by sign-off's die area goal.
+
+14.4 Sign-off of release 1.2
+----------------------------
+
+Release 1.2 has a sign-off configuration of its own (``ptpm-r12``) with the
+locked limits, the patched copy as its design and the reference synthesis of
+release 1.1 as its netlist. Its frozen table holds pins, pin order and
+outline to the final layout of release 1.1 and keeps the M8 and M9 layers.
+``make signoff`` builds the three releases and judges release 1.2, and
+``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier ones. The
+scan chains keep the order that the placement stitch gives them, and the
+routed netlist is shifted through the chain list traced on the routed DEF
+(``make r12_scan_shift``).
