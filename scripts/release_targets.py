@@ -52,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="release 1.1 layout folder")
     parser.add_argument("layout", help="release 1.2 layout folder")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
     try:
@@ -65,28 +66,63 @@ def main():
 
     full = after["workload"]
     rows = [
-        ("full load, mW", before["workload"], full,
-         min(FULL_LOAD_MW, FULL_LOAD_SHARE * before["workload"]), "max"),
-        ("idle, mW", before["idle"], after["idle"], before["idle"], "max"),
-        ("partial load, mW", before["partial_load"], after["partial_load"], before["partial_load"], "max"),
-        ("idle, share of full load", before["idle"] / before["workload"], after["idle"] / full, IDLE_SHARE, "max"),
-        ("partial load, share of full load", before["partial_load"] / before["workload"],
-         after["partial_load"] / full, PARTIAL_SHARE, "max"),
-        ("flow setup at SS, ps", old["setup_wns_ps"], new["setup_wns_ps"], SETUP_PS, "min"),
-        ("flow hold at FF, ps", old["hold_wns_ps"], new["hold_wns_ps"], HOLD_PS, "min"),
-        ("routed standard cells", old["cells"], new["cells"], old["cells"], "max"),
-        ("cell area, um2", old["cell_area_um2"], new["cell_area_um2"], old["cell_area_um2"], "max"),
+        ("full_load_mw", before["workload"], full, min(FULL_LOAD_MW, FULL_LOAD_SHARE * before["workload"]), "max"),
+        ("idle_mw", before["idle"], after["idle"], before["idle"], "max"),
+        ("partial_load_mw", before["partial_load"], after["partial_load"], before["partial_load"], "max"),
+        ("idle_share", before["idle"] / before["workload"], after["idle"] / full, IDLE_SHARE, "max"),
+        ("partial_load_share", before["partial_load"] / before["workload"], after["partial_load"] / full,
+         PARTIAL_SHARE, "max"),
+        ("flow_setup_ps", old["setup_wns_ps"], new["setup_wns_ps"], SETUP_PS, "min"),
+        ("flow_hold_ps", old["hold_wns_ps"], new["hold_wns_ps"], HOLD_PS, "min"),
+        ("routed_cells", old["cells"], new["cells"], old["cells"], "max"),
+        ("cell_area_um2", old["cell_area_um2"], new["cell_area_um2"], old["cell_area_um2"], "max"),
     ]
 
+    try:
+        pending = read_pending(args.pending)
+    except ReportError as error:
+        print(f"FAIL {error}")
+        return 1
+    unknown = sorted(set(pending) - {row[0] for row in rows})
+    if unknown:
+        print(f"FAIL {args.pending}: no target named {', '.join(unknown)}")
+        return 1
+
     failed = 0
-    print(f"{'figure':<34} {'1.1':>10} {'1.2':>10} {'bound':>14}  verdict")
+    opened = 0
+    print(f"{'figure':<20} {'1.1':>10} {'1.2':>10} {'bound':>14}  verdict")
     for name, reference, value, bound, kind in rows:
         met = value <= bound if kind == "max" else value >= bound
-        failed += not met
-        shown = f"{kind} {bound:.4g}"
-        print(f"{name:<34} {reference:>10.4g} {value:>10.4g} {shown:>14}  {'pass' if met else 'FAIL'}")
-    print(f"release targets: {len(rows) - failed} of {len(rows)} met")
+        if met and name in pending:
+            print(f"FAIL {args.pending}: {name} is met, so its row must go")
+            failed += 1
+        verdict = "pass" if met else ("OPEN" if name in pending else "FAIL")
+        failed += verdict == "FAIL"
+        opened += verdict == "OPEN"
+        shown = f"{kind} {bound:.6g}"
+        print(f"{name:<20} {reference:>10.6g} {value:>10.6g} {shown:>14}  {verdict}")
+        if verdict == "OPEN":
+            print(f"{'':<20} open: {pending[name]}")
+    print(f"release targets: {len(rows) - failed - opened} of {len(rows)} met, {opened} open, {failed} failed")
     return 1 if failed else 0
+
+
+# Open items of the release stand in the sign-off pending list under the
+# release's own name, a row each: release-1.2:FIGURE and the reason
+def read_pending(path):
+    rows = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReportError(str(error))
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or not line.startswith("release-1.2:"):
+            continue
+        words = line.split(None, 1)
+        if len(words) != 2:
+            raise ReportError(f"{path}: line {number} has no reason")
+        rows[words[0].split(":", 1)[1]] = words[1].strip()
+    return rows
 
 
 if __name__ == "__main__":
