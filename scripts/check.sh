@@ -16,15 +16,34 @@ whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_r12.toml}
 
 passed=0
 failed=0
+opened=0
 failures=()
+
+# A step that fails and stands in signoff/pending as check:NAME with its
+# reason is a listed miss: it still runs and prints, and counts as open. A
+# listed step that passes fails, so that its row goes.
+listed_miss() {
+  grep -E "^check:$1[[:space:]]" signoff/pending 2>/dev/null | sed -E 's/^[^[:space:]]+[[:space:]]+//'
+}
 
 step() {
   local name=$1
   shift
   echo "=== $name"
+  local reason
+  reason=$(listed_miss "$name")
   if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name: pass"
+    if [ -n "$reason" ]; then
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name: FAIL, passes but is listed as a miss in signoff/pending"
+    else
+      passed=$((passed + 1))
+      echo "--- $name: pass"
+    fi
+  elif [ -n "$reason" ]; then
+    opened=$((opened + 1))
+    echo "--- $name: OPEN, listed miss: $reason"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -130,5 +149,5 @@ echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "checks: $passed passed, $failed failed"
+echo "checks: $passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
