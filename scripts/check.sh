@@ -124,6 +124,7 @@ step r12_routed_chains python3 scripts/check_floorplan.py --above-only --chains 
 step r12_scan_shift   make r12_scan_shift
 step r12_routed_slack python3 scripts/check_slack.py --stage routed build/r12/reports/13_final_summary.txt
 step r12_router_drc   python3 scripts/check_route.py build/r12/reports/12_eco.txt
+step r12_arrival_drc  python3 scripts/check_route.py build/r12/reports/12_arrival.txt
 step r12_clock_slew   make r12_clocks
 step r12_views        make r12_check_views THREADS=4 -j 4
 step compare_clocks_selftest make compare_clocks_selftest
