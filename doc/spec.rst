@@ -1421,20 +1421,20 @@ The targets of release 1.2 are listed below. Power is measured as for release
 activity of a gate-level run of the routed netlist, with release 1.1 measured
 again in the same build. Glitch power is not modeled, in either release.
 
-==============================================  =========================================
-Figure                                          Release 1.2 target
-==============================================  =========================================
-Standard-cell power at full load                at most 52.9 mW, 10% under release 1.1
-Idle and partial load                           at most 15% and 35% of full load, and no
-                                                more mW than release 1.1 (7.18, 10.43 mW)
-Mean register arrival, both clocks, each corner within 5 ps of release 1.1
-Setup at SS in sign-off, functional mode        at least +10 ps
-Hold at FF in sign-off, both modes              at least +5 ps
-Routed standard cells and cell area             no more than release 1.1 (123,372;
-                                                19,918.9 um2)
-Static IR drop per rail                         at most 2.4%
-Other targets of this specification             as for release 1.1
-==============================================  =========================================
+=================================================  =========================================
+Figure                                             Release 1.2 target
+=================================================  =========================================
+Standard-cell power at full load                   at most 52.9 mW, 10% under release 1.1
+Idle and partial load                              at most 15% and 35% of full load, and no
+                                                   more mW than release 1.1 (7.18, 10.43 mW)
+Mean register arrival, both clocks, each corner    within 5 ps of release 1.1
+Setup at SS in sign-off, functional mode           at least +10 ps
+Hold at FF in sign-off, both modes                 at least +5 ps
+Routed standard cells and cell area                no more than release 1.1 (123,372;
+                                                   19,918.9 um2)
+Static IR drop per rail                            at most 2.4%
+Other targets of this specification                as for release 1.1
+=================================================  =========================================
 
 The floorplan check holds the freeze netlist, which fixed the outline, to
 62% starting utilization or more. Release 1.2 keeps that outline exactly, so
