@@ -78,3 +78,31 @@ release_defs_selftest:
 	@echo "release_defs_selftest missing: rejected"
 	@rm $(RELEASE_DEFS_SCRATCH)/changed/build/ptpm/final.def
 	@echo "release_defs_selftest: PASS"
+
+# ------------------------------------------------------------------------------
+# Macro places against the reference release
+# ------------------------------------------------------------------------------
+
+MACROS_CASES := tests/cases/compare_macros
+
+.PHONY: compare_macros compare_macros_selftest
+
+compare_macros:
+	python3 scripts/compare_macros.py $(CLOCKS_REFERENCE)/final.def $(CLOCKS_LAYOUT)/final.def
+
+# A moved and a flipped macro must each be rejected, and the reference accepted
+compare_macros_selftest:
+	@mkdir -p $(CHECKS12)/compare_macros
+	@python3 scripts/compare_macros.py $(MACROS_CASES)/reference.def $(MACROS_CASES)/reference.def \
+	  > $(CHECKS12)/compare_macros/same.log 2>&1 \
+	  || { cat $(CHECKS12)/compare_macros/same.log; echo "compare_macros_selftest same: FAIL, rejected"; exit 1; }
+	@for case in moved flipped; do \
+	  if python3 scripts/compare_macros.py $(MACROS_CASES)/reference.def $(MACROS_CASES)/$$case.def \
+	       > $(CHECKS12)/compare_macros/$$case.log 2>&1; then \
+	    echo "compare_macros_selftest $$case: FAIL, accepted"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL g_' $(CHECKS12)/compare_macros/$$case.log \
+	    || { cat $(CHECKS12)/compare_macros/$$case.log; echo "compare_macros_selftest $$case: FAIL, rejected for another reason"; exit 1; }; \
+	  echo "compare_macros_selftest $$case: rejected"; \
+	done
+	@echo "compare_macros_selftest: PASS"

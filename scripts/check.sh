@@ -129,6 +129,8 @@ step r12_clock_slew   make r12_clocks
 step r12_views        make r12_check_views THREADS=4 -j 4
 step compare_clocks_selftest make compare_clocks_selftest
 step compare_clocks   make compare_clocks
+step compare_macros_selftest make compare_macros_selftest
+step compare_macros   make compare_macros
 step eco_power        make eco_power THREADS=4
 step r12_power        make r12_power THREADS=4
 step r12_targets      python3 scripts/release_targets.py build/eco/layout build/r12
