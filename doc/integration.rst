@@ -490,3 +490,103 @@ slack +7.1 ps at FF in both modes. The items still open are listed below.
 - The insertion delay at TT and FF of section 3.2 comes from a query outside
   the committed scripts. The SS figures were repeated by the clock tree
   script.
+
+10. Release 1.2
+===============
+
+Release 1.2 is a new layout of the release 1.1 netlist with a clock tree that
+spends less power (specification, section 14). Its function, pins, pin
+order, outline, macro places, grid and bumps are those of release 1.1, and
+its hand-off constraints keep every port budget of section 4. Its views are
+made by ``make r12_views`` from ``build/r12``. The figures below come from the
+layout of run 42 (commit 75b9759) unless they name another run.
+
+10.1 Clock arrival
+------------------
+
+The tree of release 1.2 is built with a looser skew bound and slew aim, and
+arrives about 31 ps early at SS. A delay at each clock pin brings the mean
+register arrival back to that of release 1.1, so a parent balanced to
+section 3.3 needs no change. The mean register arrival is listed below in
+ps, from the flow's clock report. The midpoints of the reference pins of the
+hand-off constraints agree with it within 0.1 ps.
+
+=================  ===============  ===============  ===============
+Clock              SS               TT               FF
+=================  ===============  ===============  ===============
+``clk_core`` 1.1   301.5            230.1            191.6
+``clk_core`` 1.2   300.1 (-1.4)     229.0 (-1.1)     190.9 (-0.7)
+``clk_host`` 1.1   150.4            116.7            99.1
+``clk_host`` 1.2   153.9 (+3.5)     116.5 (-0.2)     96.0 (-3.1)
+=================  ===============  ===============  ===============
+
+The registers spread differently in the new tree. The ``clk_core`` flip-flops
+lie between 280.0 and 323.6 ps at SS (release 1.1: 280.5 to 320.5 ps), and
+every register on a port path lies within 19.8 ps of the mean at SS (release
+1.1: 21.0 ps). The timing models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` at a 40 ps clock slew are listed below. Their earliest
+``clk_core`` pin, an SRAM clock pin, now comes 10 to 12 ps later than in
+release 1.1.
+
+=====================  ================  ================  ================
+Clock                  SS                TT                FF
+=====================  ================  ================  ================
+``clk_core``           225.5 to 333.5    173.2 to 253.8    144.6 to 212.9
+``clk_host``           144.4 to 166.0    110.4 to 126.5    91.5 to 104.7
+=====================  ================  ================  ================
+
+10.2 Views and port timing
+--------------------------
+
+``make r12_check_views THREADS=4 -j 4`` checked the views of release 1.2
+against the block's timing. The constraints read back matched sign-off's in
+both modes (5,030 statements in functional mode and 5,029 in shift mode), and
+the slack of every path group and input port and the arrival at every output
+port agreed within 1.92 ps in the router and in the plain timer. One of the
+1,668 ports failed. The slow model gives ``rpt_tvalid`` a late clock-to-output
+of 346.47 ps against the block's 349.80 ps, 3.3 ps short against the model
+tolerance of 3 ps. The rise table of that arc has no load point between 2.88
+and 11.52 fF, so a straight reading at the 10 fF load falls short. The port
+keeps 1,590 ps of setup slack. A parent that reads the model sees the
+output 3.3 ps early at SS.
+
+The capture inputs keep +8.0 ps of hold at FF in the block's own timing with
+the hand-off constraints (release 1.1: +13.8 ps), and +57.0 ps of setup at SS.
+Inside the block the hold slack is +8.6 ps at FF for ``clk_core`` and
++10.8 ps for ``clk_host``. The worst clock-to-output of the models at a
+40 ps clock slew and 10 fF is 469.3, 341.1 and 270.5 ps from ``clk_core`` at
+SS, TT and FF (``scan_out[12]``), and 390.3, 272.2 and 206.0 ps from
+``clk_host``.
+
+10.3 Power and IR
+-----------------
+
+The power of the three workloads is listed below in mW at TT, measured by
+``make r12_power`` and ``make eco_power`` in the same build with the patched
+workload. The gate-level runs have no delays, so glitch power is modeled in
+neither release.
+
+=============  ==================  ==================  =================
+Workload       Release 1.1         Release 1.2         Cells against
+                                                       full load, 1.2
+=============  ==================  ==================  =================
+Full load      110.83 (58.73 +     107.78 (55.67 +
+               52.11)              52.11)
+Idle           10.28 (7.18 +       9.26 (6.16 +        11.1%
+               3.10)               3.10)
+Partial load   13.67 (10.43 +      12.56 (9.32 +       16.7%
+               3.24)               3.24)
+=============  ==================  ==================  =================
+
+Sign-off's IR check of run 43 feeds each rail at the bumps of section 7.1
+with the macro model of section 7.2. The drop at full load is listed below.
+
+======  ==========  ======  ======  ===============================================
+Rail    Worst drop  Drop    Limit   Worst place (um)
+======  ==========  ======  ======  ===============================================
+VDD     11.0 mV     1.58%   2.4%    (165.9, 11.6), near the south edge
+VSS     10.4 mV     1.48%   2.4%    (8.6, 15.2), at port 0's lowest queue slice
+======  ==========  ======  ======  ===============================================
+
+Release 1.1 dropped 2.05% on VDD and 1.83% on VSS, both near the middle of
+the die (runs 38 and 39).

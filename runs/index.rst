@@ -53,6 +53,7 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 40    1.1 power breakdown       a099978     analysis         n/a         n/a         n/a         n/a                 n/a         19,919 um2    Power breakdown of release 1.1
 41    1.2 lever trials          38d160b     detailed route   see record  0           see record  none                0           see record    Release 1.2 power levers
 42    1.2 layout                75b9759     detailed route   +11.6 ps    0           +8.6 ps     none                0           19,699 um2    Release 1.2 power levers
+43    1.2 sign-off, recorded    75b9759     sign-off         +16.6 ps    0           +7.0 ps     n/a                 pass        19,699 um2    Release 1.2 sign-off
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
 Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34 and 37 to 39 give sign-off's own timing of the routed

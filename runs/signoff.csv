@@ -41,3 +41,24 @@ ptpm-eco,setup_slack_ns,0.015627
 ptpm-eco,synth_cells,103285
 ptpm-eco,timed_endpoints,91108
 ptpm-eco,wire_length_um,1.08371e+06
+ptpm-r12,bench_dropped_events,0
+ptpm-r12,bench_event_rate_mps,1350.4
+ptpm-r12,bench_idle_end_ns,4601.3
+ptpm-r12,bench_idle_start_ns,761.4
+ptpm-r12,bench_steady_end_ns,4275.5
+ptpm-r12,bench_steady_start_ns,977.6
+ptpm-r12,bench_traffic_end_ns,4277.4
+ptpm-r12,bench_traffic_start_ns,721.4
+ptpm-r12,cell_area_um2,19698.5
+ptpm-r12,core_area_um2,58051.9
+ptpm-r12,die_area_um2,59160.5
+ptpm-r12,excepted_endpoints,29246
+ptpm-r12,exceptions,17
+ptpm-r12,hold_slack_ns,0.007049
+ptpm-r12,max_delays_ns,0.64
+ptpm-r12,period_ns,0.64
+ptpm-r12,power_mw,146.047
+ptpm-r12,setup_slack_ns,0.016587
+ptpm-r12,synth_cells,103285
+ptpm-r12,timed_endpoints,91108
+ptpm-r12,wire_length_um,1.08262e+06

@@ -1,0 +1,71 @@
+=====================
+Release 1.2 sign-off
+=====================
+
+1. Runs
+=======
+
+Release 1.2 places and routes the reference netlist of release 1.1 again with
+a clock tree of looser bounds and a delay at each clock pin that holds the
+mean register arrival of release 1.1 (run record "Release 1.2 power levers",
+run 42). Its sign-off configuration ``signoff/ptpm_r12.toml`` (name
+``ptpm-r12``) takes the locked limits, the patched copy as its design, the
+reference synthesis of release 1.1 as its netlist, and a frozen table that
+holds pins, pin order and outline to the final layout of release 1.1 and
+keeps the M8 and M9 layers.
+
+- Run 43: ``signoff run signoff/ptpm_r12.toml --record -j 5`` on the build
+  of commit 75b9759, from 09:27 to 11:27 (7,190 s). The 29 checks passed, and
+  the run wrote the 21 figures of release 1.2 to ``runs/signoff.csv`` under
+  the name ``ptpm-r12``, since a release run compares with recorded figures
+  and refuses to record them itself. A first start of this run at 08:47 was
+  stopped at 09:27, because the disk filled at 09:24 while its IR and routing
+  checks wrote their files.
+
+2. Results
+==========
+
+Some lines of run 43 are quoted below::
+
+  PASS  equiv        6 of 6 items passed, 608 s
+  PASS  frozen       5 of 5 items passed, 676 s
+  PASS  slack        39 of 39 items passed, 1809 s
+  PASS  power        4 of 4 items passed, 2846 s
+  PASS  rtl          7 of 7 items passed, 3304 s
+          note: not a full proof: 43 of 88804 compare points rest on 20000 random cycles
+  PASS  gatesim      22 of 22 items passed, 3771 s
+  PASS  ir           2 of 2 items passed, 3783 s
+  PASS  drc          3 of 3 items passed, 5184 s
+  PASS  mutants      2 of 2 items passed, 5351 s
+  PASS  exceptions   3 of 3 items passed, 7181 s
+  PASS  clocks       16 of 16 items passed, 7182 s
+  SIGNOFF PASS ptpm-r12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The main items of run 43 are listed below beside those of release 1.1 (run
+39).
+
+==========================  ========================  ===============================================
+Item                        Release 1.1 (run 39)      Release 1.2 (run 43)
+==========================  ========================  ===============================================
+Setup, SS, functional       +15.6 ps                  +16.6 ps
+Hold, FF, both modes        +7.1 ps                   +7.0 ps
+Frozen                      against release 1.0       pins, pin order, outline, M8 and M9 unchanged
+                                                      against the final layout of release 1.1
+Port registers, SS          20.8 ps                   19.9 ps about the mean, 1,451 registers
+Clock-pin slew, TT          38.2 ps                   42.4 ps
+Power, sign-off's model     149.12 mW                 146.05 mW
+IR drop, VDD / VSS          2.05% / 1.83%             1.58% / 1.48%
+Cell area                   19,918.9 um2              19,698.5 um2
+Wire length                 1,083,710 um              1,082,620 um
+RTL check                   49 compare points on      43 of 88,804 compare points on random runs
+                            random runs
+==========================  ========================  ===============================================
+
+The IR and power figures of sign-off add the macros' access power of the
+specification to their Liberty power, so they are higher than those of
+``make r12_power``. Sign-off's power check plays each release's own workload.
+
+3. Not run here
+===============
+
+- Run 43 ran without the release bars, which a recording run cannot take.
