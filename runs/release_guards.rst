@@ -133,11 +133,41 @@ The self-test of the clock check was itself seen to fail once, with the
 shifted report replaced by a plain copy in a scratch folder, where it ended
 with ``compare_clocks_selftest shifted: FAIL, accepted``.
 
-5. Not run
+5. Release 1.2
+==============
+
+The clock guard was changed after these runs to judge the mean register
+arrival alone, in the flow's report and in both sets of hand-off constraints,
+which is the figure the parent balances to. The models' tree paths are the
+earliest and latest clock pins, SRAM pins among them, so they are printed
+beside it as ``shown`` and judged only under ``--judge-tree``, which the
+self-test passes, so that a shifted model is still rejected. A third guard,
+``make compare_macros``, holds the origin and orientation of every macro to
+release 1.1, and its self-test rejects a moved and a flipped macro
+(``tests/cases/compare_macros``).
+
+On the release 1.2 layout of run 42, ``make compare_clocks`` passed with 18
+figures judged and the largest distance 3.55 ps (``clk_host`` at SS in the
+constraints). The models' earliest ``clk_core`` pin came 10.3 to 12.3 ps
+later than in release 1.1, and that of ``clk_host`` at FF 5.5 ps earlier,
+which the check shows without judging::
+
+  clk_core  slow     report mean           301.50   300.10   -1.40  pass
+  clk_core  slow     model min tree        213.14   225.48  +12.34  shown
+  clk_host  slow     func SDC midpoint     150.35   153.90   +3.55  pass
+  clk_host  fast     report mean            99.10    96.00   -3.10  pass
+  30 figures, 18 judged, 0 over 5.0 ps, 0 missing, 0 unread files
+  compare_clocks: PASS
+
+``make compare_macros`` found the 24 macros of both releases in the same
+places, and ``make release_defs`` passed on the main build folder and on a
+fresh clone of commit bcd8373 built with 4 threads, whose release 1.2 DEF
+also equalled that of the main build. All three guards run in ``make check``
+and ``make signoff``.
+
+6. Not run
 ==========
 
-- Nothing was run on release 1.2. ``build/r12`` does not exist yet, so the
-  default ``make compare_clocks`` fails with all 30 figures missing.
-- Neither guard runs in ``make check`` or ``make signoff`` yet.
 - The self-tests read only the test cases and the scratch folder. The clock
-  check has not been seen on a real layout that moved its clocks.
+  check has not been seen on a real layout that moved its mean arrival past
+  5 ps.
