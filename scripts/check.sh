@@ -128,6 +128,7 @@ step r12_arrival_drc  python3 scripts/check_route.py build/r12/reports/12_arriva
 step r12_clock_slew   make r12_clocks
 step r12_views        make r12_check_views THREADS=4 -j 4
 step compare_clocks_selftest make compare_clocks_selftest
+step eco_views        make eco_views THREADS=4 -j 4
 step compare_clocks   make compare_clocks
 step compare_macros_selftest make compare_macros_selftest
 step compare_macros   make compare_macros
