@@ -21,6 +21,20 @@ keeps the M8 and M9 layers.
   and refuses to record them itself. A first start of this run at 08:47 was
   stopped at 09:27, because the disk filled at 09:24 while its IR and routing
   checks wrote their files.
+- Run 44: ``SIGNOFF_ARGS=--release make signoff`` (with ``SIGNOFF_JOBS=6``)
+  on a clean checkout of commit 8f33311 with an empty build folder, from
+  11:28. It rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte for byte
+  as in the working build (SHA-256 2c3ddc2c..., b89c1275... and
+  cd2bc330...), and 45 of its 48 landing steps passed before the whole run
+  ended. The views check of release 1.2 failed as listed in
+  ``signoff/pending`` and counted as open. The clock arrival guard failed,
+  because a clean build held no release 1.1 views to compare with: the steps
+  never built them. Built in the same clean folder by ``make eco_views``, they
+  gave the guard a pass with 18 figures judged and none over 5 ps. Commit
+  8957137 adds that step to ``make check`` and ``make signoff``. The whole
+  sign-off run started at 11:45 and had passed 19 checks with the release
+  bars, slack, power and RTL among them, when the session ended it before its
+  verdict. A release run of a commit with that step is still to be made.
 
 2. Results
 ==========
@@ -69,3 +83,6 @@ specification to their Liberty power, so they are higher than those of
 ===============
 
 - Run 43 ran without the release bars, which a recording run cannot take.
+- No whole run with the release bars reached its verdict on release 1.2
+  (run 44 was ended before it), so release 1.2 is not yet signed off with
+  the release bars.

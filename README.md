@@ -19,8 +19,13 @@ release 1.1 and spends 55.67 mW of standard-cell power at full load against
 `signoff run signoff/ptpm_r12.toml --record -j 5` on the build of commit
 75b9759, 7,190 s, which passed 29 checks and wrote the figures of release
 1.2 to `runs/signoff.csv`. A run that records cannot take the release bars,
-so the release run of `make signoff` follows it. Release 1.1 below is the
-last release signed off with the release bars.
+so the release run of `make signoff` follows it. That run (run 44, from a
+clean checkout of commit 8f33311) rebuilt all three releases byte for byte
+and passed 45 of its 48 landing steps, but its clock arrival guard found no
+release 1.1 views in the clean build, which commit 8957137 now builds first,
+and its whole sign-off was ended before its verdict. Release 1.2 is therefore
+not yet signed off with the release bars, and release 1.1 below is the last
+release that is.
 
 **Release 1.1: signed off at full load, `SIGNOFF PASS` with the release bars
 in run 39 at commit fc5cb34.** Release 1.1 corrects the lane set at two
@@ -139,7 +144,7 @@ run 39 (release 1.1).
 | Slew and load buffers | 6,793 | 7,173 | |
 | Hold cells, capture / scan / SRAM / other | 3,018 / 3,110 / 471 / 604 | 2,375 / 3,761 / 353 / 543 | |
 | Setup repair buffers / logic | 1,367 / 626 | 1,166 / 1,266 | |
-| Sign-off | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, 29 checks, figures recorded (run 43) | SIGNOFF PASS, release bars |
+| Sign-off | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, 29 checks, figures recorded (run 43); release run 44 ended before its verdict | SIGNOFF PASS, release bars: open |
 
 The gating share, the SRAM enables and the 16 scan chains are those of the
 release 1.1 netlist, which release 1.2 keeps. The chains keep the order of
@@ -326,7 +331,10 @@ landing check, the macro places against release 1.1, the equivalence proof
 and scan shift of the routed netlist, the views and the integration notes of
 release 1.2, review rows PR-1 to PR-5, and the whole sign-off of release 1.2
 with its figures recorded (run 43): setup +16.6 ps at SS, hold +7.0 ps at
-FF, 146.05 mW in sign-off's IR model and 1.58% / 1.48% IR drop.
+FF, 146.05 mW in sign-off's IR model and 1.58% / 1.48% IR drop. The release
+run of `make signoff` on release 1.2 with the release bars is still to be
+made on a commit that builds the release 1.1 views first (see run 44 in
+`runs/release_1_2.rst`).
 
 Closed in release 1.1: the set fold of hash bit 1 as patches on a copy, one
 set function in the model for both releases with the planner and order
@@ -345,6 +353,11 @@ runs; that target was not run again since).
 
 Open:
 
+- Release 1.2 has passed the whole sign-off without the release bars (run
+  43), but no release run of `make signoff` has reached its verdict yet. Run
+  44 failed its clock arrival guard for lack of the release 1.1 views in a
+  clean build, which commit 8957137 mends, and was ended before its whole
+  sign-off finished.
 - Release 1.2 spends 55.67 mW of standard-cell power at full load against
   the target of 52.9 mW, 5.2% under release 1.1 where 10% is asked. Three
   kinds of lever were tried (run 41): the tree's bounds and placement priced
