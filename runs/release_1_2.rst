@@ -25,7 +25,7 @@ keeps the M8 and M9 layers.
   on a clean checkout of commit 8f33311 with an empty build folder, from
   11:28. It rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte for byte
   as in the working build (SHA-256 2c3ddc2c..., b89c1275... and
-  cd2bc330...), and 45 of its 48 landing steps passed before the whole run
+  cd2bc330...), and 46 of its 48 landing steps passed before the whole run
   ended. The views check of release 1.2 failed as listed in
   ``signoff/pending`` and counted as open. The clock arrival guard failed,
   because a clean build held no release 1.1 views to compare with: the steps

@@ -21,9 +21,10 @@ release 1.1 and spends 55.67 mW of standard-cell power at full load against
 1.2 to `runs/signoff.csv`. A run that records cannot take the release bars,
 so the release run of `make signoff` follows it. That run (run 44, from a
 clean checkout of commit 8f33311) rebuilt all three releases byte for byte
-and passed 45 of its 48 landing steps, but its clock arrival guard found no
-release 1.1 views in the clean build, which commit 8957137 now builds first,
-and its whole sign-off was ended before its verdict. Release 1.2 is therefore
+and passed 46 of its 48 landing steps, with the views check open as listed,
+but its clock arrival guard found no release 1.1 views in the clean build,
+which commit 8957137 now builds first, and its whole sign-off was ended
+before its verdict. Release 1.2 is therefore
 not yet signed off with the release bars, and release 1.1 below is the last
 release that is.
 
