@@ -119,8 +119,10 @@ power saves 0.6 mW more but leaves more cells than release 1.1.
 The releases compare as listed below. Power comes from `make eco_power` and
 `make r12_power` in the same build (the patched workload at TT over the steady
 window, activity of the routed netlist without delays, so glitch power is
-modeled in neither). Sign-off figures come from run 43 (release 1.2) and
-run 39 (release 1.1).
+modeled in neither). The layout, clock and power figures of release 1.2
+come from run 42, the layout of commit 75b9759, which run 43 judged and run
+44 rebuilt byte for byte from a clean checkout. Sign-off figures come from
+run 43 (release 1.2) and run 39 (release 1.1).
 
 | Figure | Release 1.1 | Release 1.2 | Target |
 |---|---|---|---|
@@ -154,8 +156,8 @@ through the chain list traced on the routed DEF.
 
 Each release is built from this repository:
 
-- Release 1.2: `make r12` (which first needs the reference synthesis of
-  release 1.1, `make eco_synth`), `make r12_equiv`, `make r12_power`,
+- Release 1.2: `make r12` (which makes the reference synthesis of release
+  1.1 first), `make r12_equiv`, `make r12_power`,
   `make r12_views` and `make r12_check_views`; `make signoff` builds all three
   releases, runs every check and the whole sign-off of release 1.2
   (`signoff/ptpm_r12.toml`).
@@ -257,7 +259,7 @@ Known limits of both releases:
 | `constraints/` | SDC for the `func` and `shift` modes, as sign-off reads them |
 | `flow/` | one OpenROAD Tcl script per layout stage, views and reports; `flow/r12/` holds the stages of release 1.2 |
 | `tools/` | synthesis script, tool commands and tool versions |
-| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `signoff/` | sign-off configurations of the three releases, locked limits, open items, release DEF checksums |
 | `scripts/` | the project's own checks and pictures |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures, recorded figures |
