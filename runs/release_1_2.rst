@@ -32,9 +32,12 @@ keeps the M8 and M9 layers.
   never built them. Built in the same clean folder by ``make eco_views``, they
   gave the guard a pass with 18 figures judged and none over 5 ps. Commit
   8957137 adds that step to ``make check`` and ``make signoff``. The whole
-  sign-off run started at 11:45 and had passed 19 checks with the release
-  bars, slack, power and RTL among them, when the session ended it before its
-  verdict. A release run of a commit with that step is still to be made.
+  sign-off run started at 11:45 and by 13:04 had passed 24 checks with the
+  release bars, among them slack, power, IR, RTL, gate-level, routing, DRC
+  and mutants. Its exceptions audit, and the clocks, sdc, constrained, goals
+  and record checks behind it, were still running when the session ended the
+  run before its verdict. A release run of a commit with that step is still
+  to be made.
 
 2. Results
 ==========
