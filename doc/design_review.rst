@@ -272,4 +272,7 @@ in the flow's clock report (PR-1), the release 1.0 and 1.1 DEFs keep the
 checksums of run 39 and the check rejects a changed copy (PR-2), the routed
 netlist shifts through its 16 chains (PR-3), the power figures carry the
 caveat on glitch power (PR-4), and the floorplan check bounds the utilization
-from above only (PR-5).
+from above only (PR-5). Run 45, the release run of release 1.2 from a clean
+checkout of commit 8a96bbd, ran the checks named for PR-1, PR-2, PR-3 and
+PR-5 again beside the whole sign-off with the release bars, which passed (run
+record "Release 1.2 sign-off").

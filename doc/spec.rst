@@ -1452,4 +1452,6 @@ outline to the final layout of release 1.1 and keeps the M8 and M9 layers.
 ``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier ones. The
 scan chains keep the order that the placement stitch gives them, and the
 routed netlist is shifted through the chain list traced on the routed DEF
-(``make r12_scan_shift``).
+(``make r12_scan_shift``). Release 1.2 passed with the release bars at commit
+8a96bbd (run record "Release 1.2 sign-off", run 45), with the setup and hold
+slack that its recording run gave.

@@ -55,9 +55,10 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 42    1.2 layout                75b9759     detailed route   +11.6 ps    0           +8.6 ps     none                0           19,699 um2    Release 1.2 power levers
 43    1.2 sign-off, recorded    75b9759     sign-off         +16.6 ps    0           +7.0 ps     n/a                 pass        19,699 um2    Release 1.2 sign-off
 44    make signoff, 1.2         8f33311     sign-off part    n/a         n/a         n/a         n/a                 n/a         19,699 um2    Release 1.2 sign-off
+45    make signoff, 1.2         8a96bbd     sign-off         +16.6 ps    0           +7.0 ps     n/a                 pass        19,699 um2    Release 1.2 sign-off
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
-Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39 and 43 give sign-off's own timing of the routed
+Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39, 43 and 45 give sign-off's own timing of the routed
 layout; the failing endpoints of run 13 are all scan inputs. Figures marked *
 are the synthesis estimate of the layout with ideal clocks. Run 24 wrote
 ``runs/signoff.csv``, the figures that sign-off's record check compares
@@ -68,11 +69,13 @@ signoff/ptpm.toml --record`` and is committed as written. Run 38 added the
 figures of release 1.1 under the name ``ptpm-eco``, from ``signoff run
 signoff/ptpm_eco.toml --record``. Runs 35 to 39 are those of release 1.1,
 whose layout is that of release 1.0 with the 44 cells of its ECO. Run 40
-breaks the power of that layout down and changes no layout. Runs 41 to 44
+breaks the power of that layout down and changes no layout. Runs 41 to 45
 are those of release 1.2, a new layout of the release 1.1 netlist in
 ``build/r12``, and run 43 added its figures under the name ``ptpm-r12``, from
-``signoff run signoff/ptpm_r12.toml --record``. ``layout_r12.png`` shows the
-routed design of run 42, drawn as ``layout.png`` is.
+``signoff run signoff/ptpm_r12.toml --record``. Run 45 is its release run,
+``SIGNOFF_ARGS=--release make signoff`` from a clean checkout.
+``layout_r12.png`` shows the routed design of run 42, drawn as ``layout.png``
+is.
 Every figure rests on the typical-only SRAM timing views derated by 10%, so
 paths through the macros are estimates.
 

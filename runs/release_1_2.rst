@@ -36,8 +36,19 @@ keeps the M8 and M9 layers.
   release bars, among them slack, power, IR, RTL, gate-level, routing, DRC
   and mutants. Its exceptions audit, and the clocks, sdc, constrained, goals
   and record checks behind it, were still running when the session ended the
-  run before its verdict. A release run of a commit with that step is still
-  to be made.
+  run before its verdict.
+- Run 45: ``SIGNOFF_ARGS=--release make signoff`` (with ``SIGNOFF_JOBS=6``)
+  on a clean checkout of commit 8a96bbd with an empty build folder, from
+  14:01:52 to 15:43:40 (6,108 s). It rebuilt the final DEFs of releases 1.0,
+  1.1 and 1.2 byte for byte (SHA-256 2c3ddc2c..., b89c1275... and
+  cd2bc330...). Its landing steps ended with 49 passed, 1 open and 0 failed:
+  the views check of release 1.2 is the open one, as listed in
+  ``signoff/pending``, and the clock arrival guard passed on the release 1.1
+  views that the steps now build. The release targets step showed 8 of 9
+  targets met and the full-load power open as listed. The whole sign-off of
+  release 1.2 with the release bars (``report.json`` says ``"release":
+  true``) passed 30 checks in 5,170 s and ended in ``SIGNOFF PASS``; its
+  record check compared 23 figures with those that run 43 recorded.
 
 2. Results
 ==========
@@ -57,6 +68,30 @@ Some lines of run 43 are quoted below::
   PASS  exceptions   3 of 3 items passed, 7181 s
   PASS  clocks       16 of 16 items passed, 7182 s
   SIGNOFF PASS ptpm-r12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Some lines of run 45, the release run, are quoted below::
+
+  PASS  frozen       5 of 5 items passed, 531 s
+  PASS  equiv        6 of 6 items passed, 633 s
+  PASS  slack        39 of 39 items passed, 1145 s
+  PASS  rtl          7 of 7 items passed, 1434 s
+  PASS  power        4 of 4 items passed, 1642 s
+  PASS  gatesim      22 of 22 items passed, 2366 s
+  PASS  ir           2 of 2 items passed, 2527 s
+  PASS  routing      6 of 6 items passed, 3063 s
+  PASS  drc          3 of 3 items passed, 3159 s
+  PASS  mutants      2 of 2 items passed, 3264 s
+  PASS  exceptions   3 of 3 items passed, 5162 s
+  PASS  clocks       16 of 16 items passed, 5164 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ptpm-r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  checks: 49 passed, 1 open, 0 failed
+
+Run 45 gave the same figures as run 43 wherever both report one: setup
++16.6 ps at SS, hold +7.0 ps at FF, 146.05 mW, IR drop 1.58%, port registers
+19.9 ps, clock-pin slew 42.4 ps, 122,495 cells and 1,082,622 um of wire.
 
 The main items of run 43 are listed below beside those of release 1.1 (run
 39).
@@ -85,7 +120,7 @@ specification to their Liberty power, so they are higher than those of
 3. Not run here
 ===============
 
-- Run 43 ran without the release bars, which a recording run cannot take.
-- No whole run with the release bars reached its verdict on release 1.2
-  (run 44 was ended before it), so release 1.2 is not yet signed off with
-  the release bars.
+- Run 43 ran without the release bars, which a recording run cannot take;
+  run 45 ran with them and recorded nothing.
+- Run 44 was ended before the verdict of its whole sign-off; run 45 is the
+  release run of release 1.2.

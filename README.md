@@ -12,21 +12,18 @@ asynchronous clock. The block is one flat level, `ptpm`, on ASAP7 at
 ![Release 1.2 routed layout, registers coloured by unit](runs/layout_r12.png)
 
 **Release 1.2: a new layout of the release 1.1 netlist whose clock tree
-spends less power, `SIGNOFF PASS` in the whole sign-off run 43.** It keeps
-the function, pins, outline, macro places, grid and mean clock arrival of
-release 1.1 and spends 55.67 mW of standard-cell power at full load against
-58.73 mW, 5.2% less, where 10% was the target (open, see below). Run 43 is
-`signoff run signoff/ptpm_r12.toml --record -j 5` on the build of commit
-75b9759, 7,190 s, which passed 29 checks and wrote the figures of release
-1.2 to `runs/signoff.csv`. A run that records cannot take the release bars,
-so the release run of `make signoff` follows it. That run (run 44, from a
-clean checkout of commit 8f33311) rebuilt all three releases byte for byte
-and passed 46 of its 48 landing steps, with the views check open as listed,
-but its clock arrival guard found no release 1.1 views in the clean build,
-which commit 8957137 now builds first, and its whole sign-off was ended
-before its verdict. Release 1.2 is therefore
-not yet signed off with the release bars, and release 1.1 below is the last
-release that is.
+spends less power, `SIGNOFF PASS` with the release bars in run 45 at commit
+8a96bbd.** It keeps the function, pins, outline, macro places, grid and mean
+clock arrival of release 1.1 and spends 55.67 mW of standard-cell power at
+full load against 58.73 mW, 5.2% less, where 10% was the target (open, see
+below). Run 45 is `SIGNOFF_ARGS=--release make signoff` from a clean
+checkout of commit 8a96bbd with an empty build folder (6,108 s): it rebuilt
+all three releases byte for byte, its landing steps ended with 49 passed, 1
+open as listed and 0 failed, and the whole sign-off of release 1.2
+(`signoff/ptpm_r12.toml`) passed 30 checks with the release bars. Its record
+check compared the figures that run 43 (`signoff run signoff/ptpm_r12.toml
+--record`, commit 75b9759) wrote to `runs/signoff.csv`, since a run that
+records cannot take the release bars (`runs/release_1_2.rst`).
 
 **Release 1.1: signed off at full load, `SIGNOFF PASS` with the release bars
 in run 39 at commit fc5cb34.** Release 1.1 corrects the lane set at two
@@ -42,9 +39,9 @@ of release 1.0: core 340.74 x 170.37 um, die 342.90 x 172.53 um
 
 ## Targets and results
 
-The targets of the specification and what the runs measured on release 1.1,
-the last release signed off with the release bars, are listed below. Release
-1.2 is compared with it in its own section.
+The targets of the specification and what the runs measured on release 1.1
+are listed below. Release 1.2, a new layout of the same netlist, is compared
+with it in its own section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -120,9 +117,10 @@ The releases compare as listed below. Power comes from `make eco_power` and
 `make r12_power` in the same build (the patched workload at TT over the steady
 window, activity of the routed netlist without delays, so glitch power is
 modeled in neither). The layout, clock and power figures of release 1.2
-come from run 42, the layout of commit 75b9759, which run 43 judged and run
-44 rebuilt byte for byte from a clean checkout. Sign-off figures come from
-run 43 (release 1.2) and run 39 (release 1.1).
+come from run 42, the layout of commit 75b9759, which run 43 judged and runs
+44 and 45 rebuilt byte for byte from a clean checkout. Sign-off figures come
+from run 43 (release 1.2), which run 45 repeated with the release bars, and
+run 39 (release 1.1).
 
 | Figure | Release 1.1 | Release 1.2 | Target |
 |---|---|---|---|
@@ -147,7 +145,7 @@ run 43 (release 1.2) and run 39 (release 1.1).
 | Slew and load buffers | 6,793 | 7,173 | |
 | Hold cells, capture / scan / SRAM / other | 3,018 / 3,110 / 471 / 604 | 2,375 / 3,761 / 353 / 543 | |
 | Setup repair buffers / logic | 1,367 / 626 | 1,166 / 1,266 | |
-| Sign-off | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, 29 checks, figures recorded (run 43); release run 44 ended before its verdict | SIGNOFF PASS, release bars: open |
+| Sign-off | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, release bars, 30 checks (run 45); figures recorded in run 43 | SIGNOFF PASS, release bars: met |
 
 The gating share, the SRAM enables and the 16 scan chains are those of the
 release 1.1 netlist, which release 1.2 keeps. The chains keep the order of
@@ -320,7 +318,8 @@ signoff/ptpm_r12.toml -j 5` beside them in place of the release 1.1 subset
 run, and passes only on its `SIGNOFF PASS` line. `make signoff_1.1` and
 `make signoff_1.0` do the same with the configurations of the earlier
 releases. `SIGNOFF_ARGS=--release` adds the
-release bars. A run takes about two hours (7,101 s for run 39) and up to 30 GB of memory.
+release bars. A run takes one and a half to two hours (7,101 s for run 39, 6,108 s for
+run 45) and up to 30 GB of memory.
 
 ## Closed and open
 
@@ -334,10 +333,9 @@ landing check, the macro places against release 1.1, the equivalence proof
 and scan shift of the routed netlist, the views and the integration notes of
 release 1.2, review rows PR-1 to PR-5, and the whole sign-off of release 1.2
 with its figures recorded (run 43): setup +16.6 ps at SS, hold +7.0 ps at
-FF, 146.05 mW in sign-off's IR model and 1.58% / 1.48% IR drop. The release
-run of `make signoff` on release 1.2 with the release bars is still to be
-made on a commit that builds the release 1.1 views first (see run 44 in
-`runs/release_1_2.rst`).
+FF, 146.05 mW in sign-off's IR model and 1.58% / 1.48% IR drop, and the
+release run of `make signoff` with the release bars, `SIGNOFF PASS` in run 45
+at commit 8a96bbd.
 
 Closed in release 1.1: the set fold of hash bit 1 as patches on a copy, one
 set function in the model for both releases with the planner and order
@@ -356,11 +354,6 @@ runs; that target was not run again since).
 
 Open:
 
-- Release 1.2 has passed the whole sign-off without the release bars (run
-  43), but no release run of `make signoff` has reached its verdict yet. Run
-  44 failed its clock arrival guard for lack of the release 1.1 views in a
-  clean build, which commit 8957137 mends, and was ended before its whole
-  sign-off finished.
 - Release 1.2 spends 55.67 mW of standard-cell power at full load against
   the target of 52.9 mW, 5.2% under release 1.1 where 10% is asked. Three
   kinds of lever were tried (run 41): the tree's bounds and placement priced
