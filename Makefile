@@ -299,3 +299,4 @@ include flow/eco_release.mk
 include flow/r12.mk
 include flow/breakdown.mk
 include flow/checks12.mk
+include flow/r13.mk
