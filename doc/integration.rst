@@ -230,14 +230,14 @@ Reset             Minimum length                      After release
 ================  ==================================  ==================================================
 ``rst_core_n``    16 clk_core and 8 clk_host cycles   core ready within 260 clk_core cycles, then
                   (16 ns at the nominal clocks)       ``cfg_tready`` rises
-``rst_host_n``    16 clk_core and 8 clk_host cycles   ``cfg_tready`` rises a few clk_host cycles later
+``rst_host_n``    16 clk_core and 8 clk_host cycles   ``cfg_tready`` rises within five clk_host cycles
 ================  ==================================  ==================================================
 
 A core reset returns configuration to its reset values and clears counters and
 statistics. A host reset keeps them. The host should wait for ``cfg_tready``
 before it sends commands, and bit 0 of the status register shows core ready. A
-report that ends with the word 64'hFFFF_FFFF_FFFF_FFFF was cut by a reset and
-must be discarded.
+report whose last word has ``rpt_tkeep`` = 8'h00 was cut by a reset and must
+be discarded (Spoonbill-PTPM interface, section 4.3).
 
 6. Modes and test
 =================
@@ -253,8 +253,9 @@ shift    10 ns both          1            1              every clock gate open, 
                                                          chains shift from ``scan_in`` to ``scan_out``
 =======  ==================  ===========  =============  ================================================
 
-The scan chains are listed below. Every flip-flop is a scan flip-flop, no
-chain crosses a clock and both ends of every chain lie at the south edge.
+The scan chains are listed below. Every flip-flop but the eight of the reset
+synchronizers is a scan flip-flop, no chain crosses a clock and both ends of
+every chain lie at the south edge.
 
 ===========  =========  ================  ======================================
 Chains       Clock      Flip-flops each   Ports

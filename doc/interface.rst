@@ -37,7 +37,8 @@ Port                Dir   Width   Clock      Description
 ``cfg_tlast``       in    1       clk_host   last word of a packet
 ``cfg_tready``      out   1       clk_host   configuration word accepted, from a register
 ``rpt_tdata``       out   64      clk_host   report word
-``rpt_tkeep``       out   8       clk_host   always 8'hFF
+``rpt_tkeep``       out   8       clk_host   8'hFF on every word of a complete report, 8'h00 on the abort
+                                             word (section 4.3)
 ``rpt_tvalid``      out   1       clk_host   report word valid
 ``rpt_tlast``       out   1       clk_host   last word of a report
 ``rpt_tready``      in    1       clk_host   report word taken
@@ -99,7 +100,8 @@ Bits        Field
 [15:0]      register address
 ==========  ==================================================
 
-The opcodes, their packet lengths and their reports are listed below.
+Header fields that an opcode does not use are ignored. The opcodes, their
+packet lengths and their reports are listed below.
 
 =======  ================  ======================================  ================================
 Opcode   Name              Packet                                  Report
@@ -110,12 +112,16 @@ Opcode   Name              Packet                                  Report
 0x04     percentile        header                                  header + 1 data word
 0x05     clear             header                                  header, once the clear is done
 0x06     bin read          header                                  header + 1 data word
-0x07     bin write         header + 1 data word (value in [31:0])  header, once the write is done
+0x07     bin write         header + 1 data word (value in          header, once the write is done
+                           [31:0], [63:32] ignored)
 =======  ================  ======================================  ================================
 
 Packets execute one at a time in arrival order. A packet with more or fewer
 words than its opcode needs executes nothing. Its rest is discarded through
-``tlast`` and its report carries status 2.
+``tlast`` and its report carries status 2. A packet cut by a core reset
+executes nothing either. Its rest is accepted and discarded through ``tlast``,
+and it gets one status 3 report, sent after its ``tlast`` word has been taken,
+however many core resets come during the discard.
 
 4.3 Report packets
 ------------------
@@ -148,9 +154,11 @@ Status   Meaning                                 Report
          read-only register)                     write: header only
 =======  ======================================  ==================================================
 
-A report that a reset cuts after some words were sent is closed by one word
-64'hFFFF_FFFF_FFFF_FFFF with ``rpt_tlast``, the abort word, so the host never
-sees an open packet. The host must discard a report that ends with it.
+Every word of a complete report has ``rpt_tkeep`` = 8'hFF. A report that a
+core reset cuts after some words were sent is closed by one word, the abort
+word, with ``rpt_tdata`` = 64'hFFFF_FFFF_FFFF_FFFF, ``rpt_tkeep`` = 8'h00 and
+``rpt_tlast``, so the host never sees an open packet. A report whose last word
+has ``rpt_tkeep`` = 8'h00 was cut by a reset and must be discarded.
 
 The eight data words of a statistics read are listed below, in order.
 
@@ -174,7 +182,8 @@ The single data word of the other reports is listed below.
 Request          Data word
 ===============  =============================================
 register read    register value
-percentile       {found[63], 7'b0, bin[55:48], T[47:0]}
+percentile       {found[63], 7'b0, bin[55:48], T[47:0]}, bin is 0
+                 when found is 0
 bin read         {32'b0, count[31:0]}
 ===============  =============================================
 
@@ -247,8 +256,7 @@ i    Counter          Counts
 ===  ===============  ==================================================================
 0    events           records taken by the lane
 1    evictions        waiting entries replaced
-2    unmatched        Follow_Ups and Delay_Resps that find no entry, and Sync copies at
-                      a port already seen
+2    unmatched        Follow_Ups and Delay_Resps that find no entry
 3    out_of_range     copies and timestamp differences more than one second apart
 4    no_path          paired Delay_Resps with no domain slot or no valid d_ms
 5    result_dropped   results that found the lane FIFO full
@@ -279,6 +287,12 @@ Percentile scan and histogram updates           The scan has priority. Updates w
                                                 the histogram total at the request.
 Bin write and an update of that bin             Either may land first. The order is free.
 Two lanes writing one d_ms entry in one cycle   The lower lane index wins. A read in the cycle of a write returns the old value.
+                                                Follow_Ups of one port and domain that reach different lanes may write it in
+                                                either order, and the later write stays.
+Domain slot write and d_ms entries              A write that changes a slot's domainNumber or valid bit clears that slot's d_ms
+                                                at every port. A Delay_Resp of the new domain then counts ``no_path`` until a
+                                                Follow_Up of that domain at its port writes the entry. Records inside the block
+                                                at the write may use either mapping.
 Heads of several ports for one lane             Granted round-robin, starting after the last port granted.
 Two keys in one lane set                        At two lanes a key goes to lane h[0] and set {h[9] ^ h[1], h[8:2]} in release
                                                 1.1, and set h[9:2] in release 1.0, with h the key hash of the specification,
@@ -290,12 +304,16 @@ Record and a full queue                         Record dropped and counted ``ove
 Result and a full statistics queue              The lane holds the result in its FIFO until the queue has room.
 Result and a full lane FIFO                     Result dropped and counted ``result_dropped``.
 Sample and a full merge buffer                  The accumulators count it. The histogram drops it and ``lost`` counts it.
-Configuration packet and a core reset           The host side discards the rest of the packet through ``tlast`` and sends a
-                                                status 3 report after core ready. Nothing of the packet executes.
+Configuration packet and a core reset           The host side discards the rest of the packet through ``tlast``. Once the
+                                                ``tlast`` word is taken and the core is ready, it sends one status 3 report,
+                                                however many core resets come during the discard. Nothing of the packet
+                                                executes.
 Configuration packet and a host reset           The parser returns to the start of a packet. Words after the reset start a new
                                                 packet.
 Report packet and a core reset                  A report that had begun ends with the abort word after the reset. A report not
-                                                begun is lost.
+                                                begun is lost. A report has begun once its first word is offered. The word
+                                                offered at the reset stays offered until taken, and the abort word follows it
+                                                unless it was the last.
 Report packet and a host reset                  The host side returns to idle. No abort word follows.
 Complete packet and a reset before its report   The command may or may not have executed. The order is free.
 ``cfg_tvalid`` while ``cfg_tready`` is low      The word is not taken and must be held.

@@ -97,6 +97,10 @@ for counting and dropping are these:
 * A frame is counted in ``frames`` when its ``tlast`` beat arrives.
 * A PTP frame that ends before its message is complete is counted ``short`` and
   gives no record.
+* A frame marked PTP by its EtherType or its UDP destination port that ends
+  before its messageType counts ``short``. A frame that ends before its UDP
+  destination port, and a PTP message of a type that gives no record, count
+  only as frames.
 * A record that finds its queue full is dropped and counted ``overflow``.
 * A port whose ``port_enable`` bit is 0 drops every frame without counting it.
 * After reset, and whenever the core is not ready, the front end ignores beats
@@ -332,10 +336,10 @@ traffic.
 2.7 Results
 -----------
 
-Results are signed 64-bit values in units of 2^-16 ns. Each carries its kind,
-the domain and a port. The kinds are listed below, with t1 the Follow_Up's
-preciseOriginTimestamp relative to the base, t4 the Delay_Resp's
-receiveTimestamp and link_delay[p] a configured cable delay.
+Results are signed 64-bit values in units of 2^-16 ns and wrap at 64 bits.
+Each carries its kind, the domain and a port. The kinds are listed below, with
+t1 the Follow_Up's preciseOriginTimestamp relative to the base, t4 the
+Delay_Resp's receiveTimestamp and link_delay[p] a configured cable delay.
 
 ====  ====================  ================================  ===================================  ===============
 Kind  Result                Given at                          Value                                Port
@@ -357,14 +361,20 @@ The Delay_Resp's correctionField carries the Delay_Req's correction as the
 master received it, so only what was added after the probe counts.
 A timestamp difference is valid when the seconds differ by at most one, and its
 value is (ds x 10^9 + dns) x 2^16. Otherwise it is counted ``out_of_range`` and
-its result is not given. The shifts are arithmetic.
+its result is not given. A Follow_Up out of range still completes its port and
+gives its residence errors, but gives no time error and writes no d_ms. A
+Delay_Resp that pairs frees its entry even when out of range, and
+``out_of_range`` takes precedence over ``no_path``. The shifts are arithmetic.
 
 The d_ms table holds one entry per port and per domain slot (4 x 4), each a
 valid bit and 64 bits. A Follow_Up writes the entry of its port and of its
 domain's slot. A Delay_Resp at port q reads the entry of q and of its domain's
-slot. A domain with no slot, or an invalid entry, gives no path result and
-counts ``no_path``. The d_ms values are not sent to statistics. A core reset
-clears the valid bits.
+slot. A domain in more than one valid slot uses the lowest. A domain with no
+slot, or an invalid entry, gives no path result and counts ``no_path``. The
+d_ms values are not sent to statistics. A core reset clears the valid bits. A
+register write that changes a slot's domainNumber or valid bit clears that
+slot's entries at every port, so a Delay_Resp of the slot's new domain counts
+``no_path`` until a Follow_Up of that domain at its port writes the entry.
 
 The arithmetic runs in its own pipeline after L3 and never stalls the table.
 The arithmetic gives at most four results per event, two in each of two
@@ -414,7 +424,9 @@ cycle these figures become 2.1 days and 2.7 s.
 The histogram bin of a sample is clamp((v - base) >>> shift, 0, 255), with the
 difference taken in 33 bits, base a 32-bit signed value and shift 0 to 31.
 Bank b's macro word at address bin holds stream 2b in [31:0] and stream 2b+1 in
-[63:32]. A bin saturates at 0xFFFFFFFF and sets its stream's saturation flag.
+[63:32]. A bin saturates at 0xFFFFFFFF, and a sample that finds it full sets
+its stream's saturation flag. Nothing else sets the flag. A bin that reaches
+0xFFFFFFFF exactly and a value saturated to 32 bits leave it clear.
 
 An update is a read and a write of one word over two cycles. A merge buffer of
 four entries per bank, keyed by bin, adds repeated hits before they are
@@ -504,6 +516,9 @@ clk_host      2.0 ns    60 ps, 8 ps             host side of both FIFOs, ``cfg_t
                                                 packet tracking
 ============  ========  ======================  =============================================
 
+The block is specified at these periods, for which the reset lengths of
+section 4.2 are derived.
+
 4.2 Resets
 ----------
 
@@ -516,7 +531,8 @@ reaches all of its flip-flops. Both clocks must run while either reset is
 asserted.
 
 The effect of each reset alone is listed below. Asserting both together does
-the union of the two.
+the union of the two. Where the two overlap, a cut packet may get a status 3
+report or none, and a begun report may end with the abort word or without it.
 
 =========================  ========================================  ========================================
 State                      ``rst_core_n`` alone                      ``rst_host_n`` alone
@@ -533,7 +549,9 @@ Command parser             reset                                     back to sta
 ``cfg_tready``             low until core ready is seen in the host  low during the reset
                            domain
 Open configuration packet  rest accepted and discarded through       dropped with the host side
-                           ``tlast``, then a status 3 report
+                           ``tlast``, then one status 3 report once
+                           the ``tlast`` word is taken, however
+                           many core resets come during the discard
 Report partly sent         closed by the abort word after the reset  host side returns to idle, no abort word
                            ends
 =========================  ========================================  ========================================
@@ -563,7 +581,8 @@ two for the synchronizer, one for the unit reset register, 256 for the sweeps
 and one for the ready register. Core ready is the registered AND of every
 ``init_busy`` low. ``cfg_tready`` rises once core ready has passed its two-flop
 synchronizer into the host domain. After ``rst_host_n`` alone the core stays
-ready and ``cfg_tready`` rises a few host cycles after the release.
+ready and ``cfg_tready`` rises within five ``clk_host`` cycles of the
+release.
 
 4.3 Modes
 ---------
@@ -581,18 +600,19 @@ shift    10 ns both          1           1             every clock gate open, ev
 4.4 Scan
 --------
 
-Every flip-flop is a scan flip-flop, which costs about 18 ps per path. There
-are 16 chains. Chains 0 to 14 hold ``clk_core`` flip-flops and chain 15 holds
-the ``clk_host`` ones, so no chain crosses a clock. No chain ends on a
-synchronizer's first stage. Chains are stitched in layout by placement order,
-and ``scan_out`` is tied low in the RTL until then. The core flip-flops are
-cut into 15 strips of equal count from west to east, and each chain runs north
-through the west half of its strip and back south through the east half, row
-band by row band (2.16 um), so that both its ends lie at the south edge. The
-core chains hold 1,844 flip-flops each and the host chain 670. A hop longer
-than 40 um (a chain's tail, or a crossing of a macro) gets a repeater every
-40 um, 136 in all. The ``SE`` pin of every scan flip-flop follows
-``scan_en`` through non-inverting buffers only, which the chain check traces.
+Every flip-flop but the eight of the reset synchronizers is a scan flip-flop,
+which costs about 18 ps per path. There are 16 chains. Chains 0 to 14 hold
+``clk_core`` flip-flops and chain 15 holds the ``clk_host`` ones, so no chain
+crosses a clock. No chain ends on a synchronizer's first stage. Chains are
+stitched in layout by placement order, and ``scan_out`` is tied low in the RTL
+until then. The core flip-flops are cut into 15 strips of equal count from
+west to east, and each chain runs north through the west half of its strip and
+back south through the east half, row band by row band (2.16 um), so that both
+its ends lie at the south edge. The core chains hold 1,844 flip-flops each
+and the host chain 670. A hop longer than 40 um (a chain's tail, or a crossing
+of a macro) gets a repeater every 40 um, 136 in all. The ``SE`` pin of every
+scan flip-flop follows ``scan_en`` through non-inverting buffers only, which
+the chain check traces.
 
 5. Memories
 ===========
