@@ -3,9 +3,9 @@
 # Release guards: clock arrival and release checksums
 # ==============================================================================
 
-CLOCKS_REFERENCE ?= build/eco/layout
-CLOCKS_LAYOUT    ?= build/r12
-CLOCKS_NAMES     ?= 1.1,1.2
+CLOCKS_REFERENCE ?= build/r12
+CLOCKS_LAYOUT    ?= build/r13
+CLOCKS_NAMES     ?= 1.2,1.3
 CLOCKS_CASES     := tests/cases/compare_clocks
 CHECKS12         := build/checks12
 
@@ -42,38 +42,38 @@ compare_clocks_selftest:
 	@echo "compare_clocks_selftest: PASS"
 
 # ------------------------------------------------------------------------------
-# Final DEFs of releases 1.0 and 1.1
+# Final DEFs of releases 1.0 and 1.2
 # ------------------------------------------------------------------------------
 
 release_defs:
 	scripts/release_defs.sh
 
 # One case holds a copy of the release 1.0 DEF with one character changed
-# beside the release 1.1 DEF, the other lacks the release 1.1 DEF
+# beside the release 1.2 DEF, the other lacks the release 1.2 DEF
 RELEASE_DEFS_SCRATCH := $(CHECKS12)/release_defs
 
 release_defs_selftest:
 	@rm -rf $(RELEASE_DEFS_SCRATCH)
-	@mkdir -p $(RELEASE_DEFS_SCRATCH)/changed/build/ptpm $(RELEASE_DEFS_SCRATCH)/changed/build/eco/layout \
+	@mkdir -p $(RELEASE_DEFS_SCRATCH)/changed/build/ptpm $(RELEASE_DEFS_SCRATCH)/changed/build/r12 \
 	  $(RELEASE_DEFS_SCRATCH)/missing/build/ptpm
 	cp build/ptpm/final.def $(RELEASE_DEFS_SCRATCH)/changed/build/ptpm/final.def
 	printf X | dd of=$(RELEASE_DEFS_SCRATCH)/changed/build/ptpm/final.def bs=1 seek=10 conv=notrunc status=none
 	@test "$$(cmp -l build/ptpm/final.def $(RELEASE_DEFS_SCRATCH)/changed/build/ptpm/final.def | wc -l)" -eq 1 \
 	  || { echo "release_defs_selftest: the copy does not differ in exactly one character"; exit 1; }
-	ln -s $(abspath build/eco/layout/final.def) $(RELEASE_DEFS_SCRATCH)/changed/build/eco/layout/final.def
+	ln -s $(abspath build/r12/final.def) $(RELEASE_DEFS_SCRATCH)/changed/build/r12/final.def
 	ln -s $(abspath build/ptpm/final.def) $(RELEASE_DEFS_SCRATCH)/missing/build/ptpm/final.def
 	@! scripts/release_defs.sh --root $(RELEASE_DEFS_SCRATCH)/changed > $(RELEASE_DEFS_SCRATCH)/changed.log 2>&1 \
 	  || { cat $(RELEASE_DEFS_SCRATCH)/changed.log; echo "release_defs_selftest changed: FAIL, accepted"; exit 1; }
 	@cat $(RELEASE_DEFS_SCRATCH)/changed.log
 	@grep -Eq '^build/ptpm/final.def .* CHANGED$$' $(RELEASE_DEFS_SCRATCH)/changed.log \
-	  && grep -Eq '^build/eco/layout/final.def .* pass$$' $(RELEASE_DEFS_SCRATCH)/changed.log \
+	  && grep -Eq '^build/r12/final.def .* pass$$' $(RELEASE_DEFS_SCRATCH)/changed.log \
 	  || { echo "release_defs_selftest changed: FAIL, rejected for another reason"; exit 1; }
 	@echo "release_defs_selftest changed: rejected"
 	@! scripts/release_defs.sh --root $(RELEASE_DEFS_SCRATCH)/missing > $(RELEASE_DEFS_SCRATCH)/missing.log 2>&1 \
 	  || { cat $(RELEASE_DEFS_SCRATCH)/missing.log; echo "release_defs_selftest missing: FAIL, accepted"; exit 1; }
 	@cat $(RELEASE_DEFS_SCRATCH)/missing.log
 	@grep -Eq '^build/ptpm/final.def .* pass$$' $(RELEASE_DEFS_SCRATCH)/missing.log \
-	  && grep -Eq '^build/eco/layout/final.def .* MISSING$$' $(RELEASE_DEFS_SCRATCH)/missing.log \
+	  && grep -Eq '^build/r12/final.def .* MISSING$$' $(RELEASE_DEFS_SCRATCH)/missing.log \
 	  || { echo "release_defs_selftest missing: FAIL, rejected for another reason"; exit 1; }
 	@echo "release_defs_selftest missing: rejected"
 	@rm $(RELEASE_DEFS_SCRATCH)/changed/build/ptpm/final.def

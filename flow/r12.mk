@@ -171,5 +171,9 @@ r12_clocks: $(R12_BUILD)/reports/13_final_clocks.txt $(R12_BUILD)/reports/13_fin
 r12_views:
 	@$(MAKE) --no-print-directory views BUILD=$(R12_BUILD) $(R12_HOLD)
 
+# The slow model's rpt_tvalid arc stands in signoff/pending. The self-test
+# runs first, because the check then fails as listed and stops make.
+r12_check_views: R12_VIEW_LISTED = slow rpt_tvalid late 346.47 349.80
 r12_check_views:
-	@$(MAKE) --no-print-directory check_views BUILD=$(R12_BUILD) $(R12_HOLD)
+	@$(MAKE) --no-print-directory check_views_selftest BUILD=$(R12_BUILD) $(R12_HOLD) VIEW_LISTED="$(R12_VIEW_LISTED)"
+	@$(MAKE) --no-print-directory check_views BUILD=$(R12_BUILD) $(R12_HOLD) VIEW_LISTED="$(R12_VIEW_LISTED)"

@@ -63,6 +63,22 @@ r13_function: r13_source
 	cd $(R13_SOURCE) && scripts/cases_current.sh
 	$(if $(R13_CHECKS),signoff run signoff/ptpm_r13.toml --only $(R13_CHECKS) --out build/signoff/r13_function -j 8)
 
+# Four-state runs of the reset tests on the release 1.3 RTL and testbench
+R13_FOUR_STATE := $(R13_BUILD)/four_state
+
+r13_four_state: r13_source
+	@mkdir -p $(R13_FOUR_STATE)
+	@printf '%s\n' $(addprefix $(R13_SOURCE)/,$(SIM_MODELS)) $$(ls $(R13_SOURCE)/rtl/*.sv | sort) \
+	  $(addprefix $(R13_SOURCE)/,$(BENCH)) > $(R13_FOUR_STATE)/files.f
+	@for run in $(FOUR_STATE_RUNS); do \
+	  $(call FOUR_STATE,$(R13_FOUR_STATE)/files.f,$$run +cases=$(R13_SOURCE)/tests/cases,$(R13_FOUR_STATE)/$$run.log) \
+	    && tail -1 $(R13_FOUR_STATE)/$$run.log | grep -qx 'BENCH PASS' \
+	    && echo "r13_four_state $$run: pass" \
+	    || { echo "r13_four_state $$run: FAIL"; grep -m5 -i 'error' $(R13_FOUR_STATE)/$$run.log; exit 1; }; \
+	done
+
+-include flow/r13_bench.mk
+
 r13_place: $(R13_BUILD)/9_detail_place.odb $(R13_BUILD)/reports/9_place_summary.txt
 r13_cts:   $(R13_BUILD)/10_cts.odb $(R13_BUILD)/reports/10_cts_clocks.txt
 r13_route: $(R13_BUILD)/12_arrival.odb

@@ -16,14 +16,25 @@ VIEW_CHECK_SLACK   := $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW
                         $(foreach kind,block resolved handoff,$(VIEW_CHECK)/$(kind)_$(mode)_$(corner).txt)))
 VIEW_CHECK_MODEL   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model_$(corner).txt)
 
-.PHONY: views check_views
+# Model arc that may fail, as CORNER PORT ARC MODEL BLOCK
+VIEW_LISTED ?=
+VIEW_CHECK_RUN = python3 scripts/check_views.py --netlist $(BUILD)/final.v --logs $(LOGS) \
+                   $(if $(VIEW_LISTED),--listed $(VIEW_LISTED))
+
+.PHONY: views view_reports check_views check_views_selftest
 
 views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SDC) $(VIEWS)/ptpm.gds
 
 # The timing sessions run side by side, one thread each
-check_views: views
+view_reports: views
 	@$(MAKE) --no-print-directory -j $(THREADS) THREADS=1 $(VIEW_CHECK_SLACK) $(VIEW_CHECK_MODEL)
-	python3 scripts/check_views.py $(VIEWS) --netlist $(BUILD)/final.v --timing $(VIEW_CHECK) --logs $(LOGS)
+
+# Make turns every failed recipe into its own exit 2, so the check's code is
+# kept in exit_code for the landing check, where 3 marks the listed arc alone
+check_views: view_reports
+	@rm -f $(VIEW_CHECK)/exit_code
+	$(VIEW_CHECK_RUN) $(VIEWS) --timing $(VIEW_CHECK); \
+	  status=$$?; echo $$status > $(VIEW_CHECK)/exit_code; exit $$status
 
 # ------------------------------------------------------------------------------
 # Routed database
@@ -112,3 +123,82 @@ $(VIEW_CHECK)/handoff_%.txt: $(VIEW_LAYOUT) $(VIEWS)/ptpm_func.sdc $(VIEWS)/ptpm
 	VIEWS=$(VIEWS) MODE=$(view_mode) CORNER=$(view_corner) OUT=$@ sta -no_splash -exit -threads $(THREADS) \
 	  flow/views_handoff.tcl > $(LOGS)/views_handoff_$*.log 2>&1 || { tail -20 $(LOGS)/views_handoff_$*.log; exit 1; }; \
 	printf '%-24s %6d s\n' views_handoff_$* $$(( $$(date +%s) - start )) >> $(TIMES)
+
+# ------------------------------------------------------------------------------
+# Listed arc
+# ------------------------------------------------------------------------------
+
+# Each case is a folder of links to the real views and reports with one fault
+# put in. The check must exit 1 on it and print the lines given, so a crash or
+# the listed arc's exit 3 fails the case. The other arc's port must be one
+# that the model reports probe, because the model check reads no other.
+VIEW_SELFTEST      := $(BUILD)/views_selftest
+VIEW_SELFTEST_PORT ?= cfg_tready
+view_listed_corner  = $(word 1,$(VIEW_LISTED))
+view_listed_port    = $(word 2,$(VIEW_LISTED))
+view_listed_side    = $(word 3,$(VIEW_LISTED))
+view_listed_model   = ptpm_$(view_listed_corner).lib
+
+# Arguments: case
+define view_case
+	@rm -rf $(VIEW_SELFTEST)/$(1)
+	@mkdir -p $(VIEW_SELFTEST)/$(1)/views $(VIEW_SELFTEST)/$(1)/timing
+	@ln -s $(abspath $(VIEWS))/* $(VIEW_SELFTEST)/$(1)/views/
+	@ln -s $(abspath $(VIEW_CHECK))/* $(VIEW_SELFTEST)/$(1)/timing/
+endef
+
+# Arguments: case, port, ps added to the late or early clock-to-output arcs
+# of the port in the listed corner's model
+define view_shift
+	@rm $(VIEW_SELFTEST)/$(1)/views/$(view_listed_model)
+	@awk -v pin='pin("$(2)")' -v early=$(if $(filter early,$(view_listed_side)),1,0) -v offset=$(3) ' \
+	  function shift(line,  out) { \
+	    out = ""; \
+	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+	      out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + offset); \
+	      line = substr(line, RSTART + RLENGTH) \
+	    } \
+	    return out line \
+	  } \
+	  /^    [a-z_]+\(/ { inside = index($$0, pin) > 0 } \
+	  /^      timing\(\)/ { marked = 0 } \
+	  /^        sdf_cond/ { marked = 1 } \
+	  /^        cell_(rise|fall)\(/ { table = inside && marked == early } \
+	  /^        }/ { table = 0 } \
+	  table && /^ (values\()?"/ { $$0 = shift($$0) } \
+	  { print }' \
+	  $(VIEWS)/$(view_listed_model) > $(VIEW_SELFTEST)/$(1)/views/$(view_listed_model)
+endef
+
+# Arguments: case, lines the log must hold, as extended expressions
+define view_reject
+	@status=0; $(VIEW_CHECK_RUN) $(VIEW_SELFTEST)/$(1)/views --timing $(VIEW_SELFTEST)/$(1)/timing \
+	  > $(VIEW_SELFTEST)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|LISTED) ' $(VIEW_SELFTEST)/$(1).log | sed 's/^/$(1): /'; \
+	[ $$status -eq 1 ] || { echo "check_views_selftest $(1): FAIL, exit $$status"; exit 1; }; \
+	for line in $(2); do \
+	  grep -Eq "$$line" $(VIEW_SELFTEST)/$(1).log \
+	    || { echo "check_views_selftest $(1): FAIL, no line $$line"; exit 1; }; \
+	done
+	@echo "check_views_selftest $(1): rejected"
+endef
+
+check_views_selftest: view_reports
+	@test -n "$(VIEW_LISTED)" || { echo "check_views_selftest: no VIEW_LISTED"; exit 1; }
+	$(call view_case,other_arc)
+	$(call view_shift,other_arc,$(VIEW_SELFTEST_PORT),20)
+	$(call view_reject,other_arc,'^FAIL $(view_listed_model): $(VIEW_SELFTEST_PORT) $(view_listed_side) ' '^LISTED $(view_listed_model): ')
+	$(call view_case,passes)
+	$(call view_shift,passes,$(view_listed_port),1)
+	$(call view_reject,passes,'^FAIL $(view_listed_model): $(view_listed_port) .* listed as ')
+	$(call view_case,moved)
+	$(call view_shift,moved,$(view_listed_port),-0.5)
+	$(call view_reject,moved,'^FAIL $(view_listed_model): $(view_listed_port) .* listed as ')
+	$(call view_case,missing_view)
+	@rm $(VIEW_SELFTEST)/missing_view/views/ptpm.spef
+	$(call view_reject,missing_view,'^FAIL ptpm.spef: missing$$')
+	$(call view_case,unread_report)
+	@rm $(VIEW_SELFTEST)/unread_report/timing/model_$(view_listed_corner).txt
+	@sed '$$d' $(VIEW_CHECK)/model_$(view_listed_corner).txt > $(VIEW_SELFTEST)/unread_report/timing/model_$(view_listed_corner).txt
+	$(call view_reject,unread_report,'^FAIL model_$(view_listed_corner).txt: no end line' '^FAIL listed arc .* not reached$$')
+	@echo "check_views_selftest: PASS"

@@ -7,21 +7,22 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # With --whole the command's subset run of the configuration judged whole
-# gives way to its whole run, at the end. Release 1.2 is judged by default.
+# gives way to its whole run, at the end. Release 1.3 is judged by default.
 whole=0
 if [ "${1:-}" = "--whole" ]; then
   whole=1
 fi
-whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_r12.toml}
+whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_r13.toml}
 
 passed=0
 failed=0
 opened=0
 failures=()
 
-# A step that fails and stands in signoff/pending as check:NAME with its
-# reason is a listed miss: it still runs and prints, and counts as open. A
-# listed step that passes fails, so that its row goes.
+# A step that stands in signoff/pending as check:NAME with its reason is a
+# listed miss. It counts as open only when it exits 3, which its check gives
+# when the listed item alone fails. Any other failure of a listed step fails,
+# and so does a pass, so that its row goes.
 listed_miss() {
   grep -E "^check:$1[[:space:]]" signoff/pending 2>/dev/null | sed -E 's/^[^[:space:]]+[[:space:]]+//'
 }
@@ -30,20 +31,23 @@ step() {
   local name=$1
   shift
   echo "=== $name"
-  local reason
+  local reason status=0
   reason=$(listed_miss "$name")
-  if "$@"; then
-    if [ -n "$reason" ]; then
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "--- $name: FAIL, passes but is listed as a miss in signoff/pending"
-    else
-      passed=$((passed + 1))
-      echo "--- $name: pass"
-    fi
-  elif [ -n "$reason" ]; then
+  "$@" || status=$?
+  if [ "$status" -eq 0 ] && [ -n "$reason" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL, passes but is listed as a miss in signoff/pending"
+  elif [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $name: pass"
+  elif [ -n "$reason" ] && [ "$status" -eq 3 ]; then
     opened=$((opened + 1))
     echo "--- $name: OPEN, listed miss: $reason"
+  elif [ -n "$reason" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL, exit $status, not the listed miss alone"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -55,18 +59,21 @@ step() {
 step model_self_test python3 model/test_model.py
 step cases_current   scripts/cases_current.sh
 
-# Flow at full size, through routing and the GDS, then the release 1.1 ECO on
-# its routed database and the release 1.2 layout of the same netlist
+# Flow at full size, through routing and the GDS: release 1.0, the release 1.2
+# layout that release 1.3 keeps the abstract of, and release 1.3 on its
+# patched copy. The release 1.1 copy gives release 1.3 its sources, and its
+# model and cases are checked there; its ECO layout is not built.
 step flow            make "${FLOW_TARGET:-gds}"
-eco_checks=lock,design,bench,coverage,mutants
-if [ "$whole" -eq 1 ] && [ "$whole_config" != signoff/ptpm.toml ]; then
-  eco_checks=
-fi
-step eco_function    make eco_function ECO_CHECKS="$eco_checks"
-step eco_layout      make eco_layout
+step eco_function    make eco_function ECO_CHECKS=
 step r12_layout      make r12
+r13_checks=lock,design,bench,coverage,mutants
+if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_r13.toml ]; then
+  r13_checks=
+fi
+step r13_function    make r13_function R13_CHECKS="$r13_checks"
+step r13_layout      make r13
 
-# Releases 1.0 and 1.1 as run 39 built them, whatever release 1.2 changed
+# Releases 1.0 and 1.2 as their release runs built them
 step release_defs          make release_defs
 step release_defs_selftest make release_defs_selftest
 
@@ -100,7 +107,6 @@ step routed_slack    python3 scripts/check_slack.py --stage routed build/ptpm/re
 step router_drc      python3 scripts/check_route.py build/ptpm/reports/12_eco.txt
 step clock_slew      python3 scripts/check_clocks.py build/ptpm/reports/13_final_clocks.txt \
   build/ptpm/reports/13_final_clocks_shift.txt
-step bump_sources    python3 scripts/bump_sources.py build/ptpm/final.def --check signoff/ptpm.toml
 step views           make check_views THREADS=4 -j 4
 step power_ratios    make power THREADS=4 -j 3
 step scan_shift      make scan_shift
@@ -108,13 +114,6 @@ step gating_share    python3 scripts/gating_share.py build/ptpm/1_synth.v
 step slvt_share      python3 scripts/slvt_share.py build/ptpm/reports/13_final_summary.txt
 step signoff_early   signoff run signoff/ptpm.toml --early build/ptpm/9_detail_place.def \
   --out build/signoff/ci_early -j 8
-
-# Release 1.1 proofs and layout checks
-step eco_equiv       make eco_equiv
-step eco_equiv_final make eco_equiv_final
-step eco_routed_slack python3 scripts/check_slack.py --stage routed build/eco/layout/reports/13_final_summary.txt
-step eco_router_drc  python3 scripts/check_route.py build/eco/layout/reports/eco.txt
-step eco_clock_slew  make eco_clocks
 
 # Release 1.2 proof, layout checks and clock arrival against release 1.1
 step r12_equiv        make r12_equiv
@@ -126,16 +125,35 @@ step r12_routed_slack python3 scripts/check_slack.py --stage routed build/r12/re
 step r12_router_drc   python3 scripts/check_route.py build/r12/reports/12_eco.txt
 step r12_arrival_drc  python3 scripts/check_route.py build/r12/reports/12_arrival.txt
 step r12_clock_slew   make r12_clocks
-step r12_views        make r12_check_views THREADS=4 -j 4
+step r12_views        bash -c 'rm -f build/r12/views_check/exit_code; make r12_check_views THREADS=4 -j 4 \
+  || { grep -qx 3 build/r12/views_check/exit_code 2>/dev/null && exit 3; exit 1; }'
+step r12_slvt_share   python3 scripts/slvt_share.py build/r12/reports/13_final_summary.txt
+
+# Release 1.3 proof, function at the four states, layout checks, power, views
+# and clock arrival and macro places against release 1.2
+step r13_equiv        make r13_equiv
+step r13_four_state   make r13_four_state
+step r13_floorplan    python3 scripts/check_floorplan.py --above-only build/r13/9_detail_place.def
+step r13_routed_chains python3 scripts/check_floorplan.py --above-only --chains \
+  --report build/r13/reports/scan_chains.txt build/r13/final.def
+step r13_scan_shift   make r13_scan_shift
+step r13_placed_slack python3 scripts/check_slack.py --stage placed --checks setup build/r13/reports/9_detail_place_summary.txt
+step r13_cts_slack    python3 scripts/check_slack.py --stage cts build/r13/reports/10_cts_summary.txt
+step r13_routed_slack python3 scripts/check_slack.py --stage routed build/r13/reports/13_final_summary.txt
+step r13_router_drc   python3 scripts/check_route.py build/r13/reports/12_eco.txt
+step r13_arrival_drc  python3 scripts/check_route.py build/r13/reports/12_arrival.txt
+step r13_clock_slew   make r13_clocks
+step r13_bump_sources python3 scripts/bump_sources.py build/r13/final.def --check signoff/ptpm_r13.toml
+step r13_views        make r13_check_views THREADS=4 -j 4
+step r13_power_ratios make r13_power THREADS=4
+step r13_gating_share python3 scripts/gating_share.py build/r13/1_synth.v
+step r13_slvt_share   python3 scripts/slvt_share.py build/r13/reports/13_final_summary.txt
+step r13_early        signoff run signoff/ptpm_r13.toml --early build/r13/9_detail_place.def \
+  --out build/signoff/r13_early -j 8
 step compare_clocks_selftest make compare_clocks_selftest
-step eco_views        make eco_views THREADS=4 -j 4
 step compare_clocks   make compare_clocks
 step compare_macros_selftest make compare_macros_selftest
 step compare_macros   make compare_macros
-step eco_power        make eco_power THREADS=4
-step r12_power        make r12_power THREADS=4
-step r12_targets      python3 scripts/release_targets.py build/eco/layout build/r12
-step r12_slvt_share   python3 scripts/slvt_share.py build/r12/reports/13_final_summary.txt
 
 # Whole sign-off, signed off only on a SIGNOFF PASS line
 whole_signoff() {

@@ -21,11 +21,26 @@ parser.add_argument("--timing", help="folder of the timing reports of make check
 parser.add_argument("--logs", help="folder of the session logs")
 parser.add_argument("--tolerance", type=float, default=2.0)
 parser.add_argument("--model-tolerance", type=float, default=3.0)
+parser.add_argument("--listed", nargs=5, metavar=("CORNER", "PORT", "ARC", "MODEL", "BLOCK"),
+                    help="one model arc that may fail, with its figures in ps as the check prints them")
 arguments = parser.parse_args()
+
+# A listed arc is named by corner, port, arc (late, early, setup or hold) and
+# both figures to two decimals. The check exits 3 when that arc fails exactly
+# as listed and nothing else fails, and 1 when the arc passes or moves.
+listed = tuple(arguments.listed) if arguments.listed else None
+if listed:
+    if listed[2] not in ("late", "early", "setup", "hold"):
+        sys.exit(f"--listed: arc {listed[2]} is none of late, early, setup and hold")
+    for figure in listed[3:]:
+        if not re.fullmatch(r"-?\d+\.\d\d", figure):
+            sys.exit(f"--listed: figure {figure} is not written to two decimals")
 
 views   = pathlib.Path(arguments.views)
 corners = arguments.corners.split(",")
 failures = []
+listed_seen   = False
+listed_failed = False
 
 
 def fail(text):
@@ -651,9 +666,22 @@ if arguments.timing:
                 fail(f"ptpm_{corner}.lib: no {check} arc of {port} from {clock}")
                 continue
             gap = model - block
+            text = f"ptpm_{corner}.lib: {port} {figure} {model:.2f} ps against the block's {block:.2f} ps"
             print(f"{corner:8} {port:16} {figure:16} {block:9.2f} {model:9.2f}")
+            if listed and not listed_seen and (corner, port, figure.split()[0]) == listed[:3]:
+                listed_seen = True
+                if abs(gap) > arguments.model_tolerance and (f"{model:.2f}", f"{block:.2f}") == listed[3:]:
+                    listed_failed = True
+                    print(f"LISTED {text}")
+                    continue
+                fail(f"{text}, listed as {listed[3]} ps against {listed[4]} ps")
             if abs(gap) > arguments.model_tolerance:
-                fail(f"ptpm_{corner}.lib: {port} {figure} {model:.2f} ps against the block's {block:.2f} ps")
+                fail(text)
 
-print(f"{len(ports)} ports, {len(failures)} failures")
-sys.exit(1 if failures else 0)
+if listed and not listed_seen:
+    fail(f"listed arc {' '.join(listed[:3])} not reached")
+
+print(f"{len(ports)} ports, {len(failures)} failures" + (", 1 listed" if listed_failed else ""))
+if failures:
+    sys.exit(1)
+sys.exit(3 if listed_failed else 0)
