@@ -11,7 +11,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # Everything that a patch may touch is copied, then the patches are applied in
 # name order
 ECO_COPIED  := $(sort $(RTL) design.json $(wildcard tb/*.sv tb/*.f tb/models/*.sv tb/scan_models/*) \
-                 $(wildcard model/*.py model/murphi/*.m) $(wildcard scripts/*) \
+                 $(wildcard model/*.py model/murphi/*.m) $(filter-out %/__pycache__,$(wildcard scripts/*)) \
                  $(shell find tests/cases -type f 2>/dev/null))
 
 .PHONY: eco_source eco_synth
