@@ -25,13 +25,14 @@ def m9_straps(text):
     straps = {}
     for block in re.split(r"^\s*- ", section.group(0), flags=re.M)[1:]:
         net = block.split()[0]
-        for x1, y1, x2, y2 in re.findall(
-                r"M9 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", block):
+        for width, x1, y1, x2, y2 in re.findall(
+                r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", block):
             x2 = x1 if x2 == "*" else x2
             if x1 != x2:
                 sys.exit(f"an M9 strap of {net} is not vertical")
             straps.setdefault(net, []).append(
-                (int(x1) / units, min(int(y1), int(y2)) / units, max(int(y1), int(y2)) / units))
+                (int(x1) / units, min(int(y1), int(y2)) / units, max(int(y1), int(y2)) / units,
+                 int(width) / units))
     return straps
 
 
@@ -42,43 +43,44 @@ def die_area(text):
 
 
 def bumps(straps, die):
-    """VDD bumps lie midway between two neighbouring VDD straps on M9, on a
-    50 um grid, and VSS bumps half a pitch east and north of them, midway
-    between two VSS straps. The chip's bump array runs on past the block, so
-    a row whose landing only reaches over the north or south edge feeds the
-    block too."""
+    """One array of 50 um pitch, centred on the die as closely as the M9
+    straps allow, with VDD and VSS alternating from site to site along rows
+    and columns and VDD at the south-west site. Only sites whose whole
+    landing lies over the die carry a bump. A site lies midway between two
+    VDD straps, so a VDD bump covers both and a VSS bump the VSS strap at its
+    centre."""
     x0, y0, x1, y1 = die
-    columns = sorted({x for x, _, _ in straps["VDD"]})
-    if len(columns) < 2:
+    columns = int((x1 - x0 - LANDING) // PITCH) + 1
+    rows = int((y1 - y0 - LANDING) // PITCH) + 1
+    vdd = sorted({x for x, _, _, _ in straps["VDD"]})
+    if len(vdd) < 2:
         sys.exit("fewer than two M9 straps of VDD")
-    start = (columns[0] + columns[1]) / 2
-    grid = {"VDD": (start, y0 + PITCH / 2), "VSS": (start + PITCH / 2, y0 + PITCH)}
-    sites = {}
-    for net, (start_x, start_y) in grid.items():
-        sites[net] = []
-        y = start_y
-        while y - PITCH + LANDING / 2 > y0:
-            y -= PITCH
-        while y - LANDING / 2 < y1:
-            x = start_x
-            while x - LANDING / 2 < x0:
-                x += PITCH
-            while x + LANDING / 2 <= x1:
-                sites[net].append((x, y))
-                x += PITCH
-            y += PITCH
+    centred_x = (x0 + x1 - (columns - 1) * PITCH) / 2
+    middles = [(a + b) / 2 for a, b in zip(vdd, vdd[1:])
+               if x0 + LANDING / 2 <= (a + b) / 2 <= x1 - LANDING / 2 - (columns - 1) * PITCH]
+    if not middles:
+        sys.exit("no site between two VDD straps lets the array fit the die")
+    start_x = min(middles, key=lambda x: abs(x - centred_x))
+    start_y = (y0 + y1 - (rows - 1) * PITCH) / 2
+    sites = {"VDD": [], "VSS": []}
+    for row in range(rows):
+        for column in range(columns):
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            sites[net].append((start_x + column * PITCH, start_y + row * PITCH))
     return sites
 
 
 def feed_points(straps, sites):
+    """Five points on each strap of the bump's net that lies wholly under
+    its landing"""
     points = {}
     for net, places in sites.items():
         points[net] = []
         for bump_x, bump_y in places:
             low_y = bump_y - LANDING / 2 + 1.0
             high_y = bump_y + LANDING / 2 - 1.0
-            under = [(x, max(low, low_y), min(high, high_y)) for x, low, high in straps[net]
-                     if abs(x - bump_x) <= LANDING / 2 and low < high_y and high > low_y]
+            under = [(x, max(low, low_y), min(high, high_y)) for x, low, high, width in straps[net]
+                     if abs(x - bump_x) + width / 2 <= LANDING / 2 and low < high_y and high > low_y]
             if not under:
                 sys.exit(f"the {net} bump at ({bump_x:.2f}, {bump_y:.2f}) covers no {net} strap")
             for x, low, high in under:

@@ -144,6 +144,10 @@ to_ns   = "steady_end_ns"
 macro_mw.fakeram7_256x256  = 4.381
 macro_mw.fakeregfile_64x64 = 1.088
 macro_mw.fakeram_256x64    = 0.832
+# These points follow the bump plan of releases 1.0 to 1.2, two separate
+# arrays of 50 um pitch, one a rail, which scripts/bump_sources.py wrote up
+# to commit f82cbfd. The plan puts a bump of one rail every 35.4 um and some
+# rows off the die, so it feeds more than one 50 um array over the block can.
 # Bump feed points, written by scripts/bump_sources.py from the routed DEF
 # 28 VDD and 28 VSS bumps, 5 points on each strap under each
 sources.VDD = [["M9", 14.080, 18.000], ["M9", 14.080, 21.500], ["M9", 14.080, 25.000], ["M9", 14.080, 28.500], ["M9", 14.080, 32.000], ["M9", 4.080, 18.000], ["M9", 4.080, 21.500], ["M9", 4.080, 25.000], ["M9", 4.080, 28.500], ["M9", 4.080, 32.000], ["M9", 64.080, 18.000], ["M9", 64.080, 21.500], ["M9", 64.080, 25.000], ["M9", 64.080, 28.500], ["M9", 64.080, 32.000], ["M9", 54.080, 18.000], ["M9", 54.080, 21.500], ["M9", 54.080, 25.000], ["M9", 54.080, 28.500], ["M9", 54.080, 32.000], ["M9", 114.080, 18.000], ["M9", 114.080, 21.500], ["M9", 114.080, 25.000], ["M9", 114.080, 28.500], ["M9", 114.080, 32.000], ["M9", 104.080, 18.000], ["M9", 104.080, 21.500], ["M9", 104.080, 25.000], ["M9", 104.080, 28.500], ["M9", 104.080, 32.000], ["M9", 164.080, 18.000], ["M9", 164.080, 21.500], ["M9", 164.080, 25.000], ["M9", 164.080, 28.500], ["M9", 164.080, 32.000], ["M9", 154.080, 18.000], ["M9", 154.080, 21.500], ["M9", 154.080, 25.000], ["M9", 154.080, 28.500], ["M9", 154.080, 32.000], ["M9", 214.080, 18.000], ["M9", 214.080, 21.500], ["M9", 214.080, 25.000], ["M9", 214.080, 28.500], ["M9", 214.080, 32.000], ["M9", 204.080, 18.000], ["M9", 204.080, 21.500], ["M9", 204.080, 25.000], ["M9", 204.080, 28.500], ["M9", 204.080, 32.000], ["M9", 264.080, 18.000], ["M9", 264.080, 21.500], ["M9", 264.080, 25.000], ["M9", 264.080, 28.500], ["M9", 264.080, 32.000], ["M9", 254.080, 18.000], ["M9", 254.080, 21.500], ["M9", 254.080, 25.000], ["M9", 254.080, 28.500], ["M9", 254.080, 32.000], ["M9", 314.080, 18.000], ["M9", 314.080, 21.500], ["M9", 314.080, 25.000], ["M9", 314.080, 28.500], ["M9", 314.080, 32.000], ["M9", 304.080, 18.000], ["M9", 304.080, 21.500], ["M9", 304.080, 25.000], ["M9", 304.080, 28.500], ["M9", 304.080, 32.000], ["M9", 14.080, 68.000], ["M9", 14.080, 71.500], ["M9", 14.080, 75.000], ["M9", 14.080, 78.500], ["M9", 14.080, 82.000], ["M9", 4.080, 68.000], ["M9", 4.080, 71.500], ["M9", 4.080, 75.000], ["M9", 4.080, 78.500], ["M9", 4.080, 82.000], ["M9", 64.080, 68.000], ["M9", 64.080, 71.500], ["M9", 64.080, 75.000], ["M9", 64.080, 78.500], ["M9", 64.080, 82.000], ["M9", 54.080, 68.000], ["M9", 54.080, 71.500], ["M9", 54.080, 75.000], ["M9", 54.080, 78.500], ["M9", 54.080, 82.000], ["M9", 114.080, 68.000], ["M9", 114.080, 71.500], ["M9", 114.080, 75.000], ["M9", 114.080, 78.500], ["M9", 114.080, 82.000], ["M9", 104.080, 68.000], ["M9", 104.080, 71.500], ["M9", 104.080, 75.000], ["M9", 104.080, 78.500], ["M9", 104.080, 82.000], ["M9", 164.080, 68.000], ["M9", 164.080, 71.500], ["M9", 164.080, 75.000], ["M9", 164.080, 78.500], ["M9", 164.080, 82.000], ["M9", 154.080, 68.000], ["M9", 154.080, 71.500], ["M9", 154.080, 75.000], ["M9", 154.080, 78.500], ["M9", 154.080, 82.000], ["M9", 214.080, 68.000], ["M9", 214.080, 71.500], ["M9", 214.080, 75.000], ["M9", 214.080, 78.500], ["M9", 214.080, 82.000], ["M9", 204.080, 68.000], ["M9", 204.080, 71.500], ["M9", 204.080, 75.000], ["M9", 204.080, 78.500], ["M9", 204.080, 82.000], ["M9", 264.080, 68.000], ["M9", 264.080, 71.500], ["M9", 264.080, 75.000], ["M9", 264.080, 78.500], ["M9", 264.080, 82.000], ["M9", 254.080, 68.000], ["M9", 254.080, 71.500], ["M9", 254.080, 75.000], ["M9", 254.080, 78.500], ["M9", 254.080, 82.000], ["M9", 314.080, 68.000], ["M9", 314.080, 71.500], ["M9", 314.080, 75.000], ["M9", 314.080, 78.500], ["M9", 314.080, 82.000], ["M9", 304.080, 68.000], ["M9", 304.080, 71.500], ["M9", 304.080, 75.000], ["M9", 304.080, 78.500], ["M9", 304.080, 82.000], ["M9", 14.080, 118.000], ["M9", 14.080, 121.500], ["M9", 14.080, 125.000], ["M9", 14.080, 128.500], ["M9", 14.080, 132.000], ["M9", 4.080, 118.000], ["M9", 4.080, 121.500], ["M9", 4.080, 125.000], ["M9", 4.080, 128.500], ["M9", 4.080, 132.000], ["M9", 64.080, 118.000], ["M9", 64.080, 121.500], ["M9", 64.080, 125.000], ["M9", 64.080, 128.500], ["M9", 64.080, 132.000], ["M9", 54.080, 118.000], ["M9", 54.080, 121.500], ["M9", 54.080, 125.000], ["M9", 54.080, 128.500], ["M9", 54.080, 132.000], ["M9", 114.080, 118.000], ["M9", 114.080, 121.500], ["M9", 114.080, 125.000], ["M9", 114.080, 128.500], ["M9", 114.080, 132.000], ["M9", 104.080, 118.000], ["M9", 104.080, 121.500], ["M9", 104.080, 125.000], ["M9", 104.080, 128.500], ["M9", 104.080, 132.000], ["M9", 164.080, 118.000], ["M9", 164.080, 121.500], ["M9", 164.080, 125.000], ["M9", 164.080, 128.500], ["M9", 164.080, 132.000], ["M9", 154.080, 118.000], ["M9", 154.080, 121.500], ["M9", 154.080, 125.000], ["M9", 154.080, 128.500], ["M9", 154.080, 132.000], ["M9", 214.080, 118.000], ["M9", 214.080, 121.500], ["M9", 214.080, 125.000], ["M9", 214.080, 128.500], ["M9", 214.080, 132.000], ["M9", 204.080, 118.000], ["M9", 204.080, 121.500], ["M9", 204.080, 125.000], ["M9", 204.080, 128.500], ["M9", 204.080, 132.000], ["M9", 264.080, 118.000], ["M9", 264.080, 121.500], ["M9", 264.080, 125.000], ["M9", 264.080, 128.500], ["M9", 264.080, 132.000], ["M9", 254.080, 118.000], ["M9", 254.080, 121.500], ["M9", 254.080, 125.000], ["M9", 254.080, 128.500], ["M9", 254.080, 132.000], ["M9", 314.080, 118.000], ["M9", 314.080, 121.500], ["M9", 314.080, 125.000], ["M9", 314.080, 128.500], ["M9", 314.080, 132.000], ["M9", 304.080, 118.000], ["M9", 304.080, 121.500], ["M9", 304.080, 125.000], ["M9", 304.080, 128.500], ["M9", 304.080, 132.000], ["M9", 14.080, 168.000], ["M9", 14.080, 168.865], ["M9", 14.080, 169.730], ["M9", 14.080, 170.594], ["M9", 14.080, 171.459], ["M9", 4.080, 168.000], ["M9", 4.080, 168.865], ["M9", 4.080, 169.730], ["M9", 4.080, 170.594], ["M9", 4.080, 171.459], ["M9", 64.080, 168.000], ["M9", 64.080, 168.865], ["M9", 64.080, 169.730], ["M9", 64.080, 170.594], ["M9", 64.080, 171.459], ["M9", 54.080, 168.000], ["M9", 54.080, 168.865], ["M9", 54.080, 169.730], ["M9", 54.080, 170.594], ["M9", 54.080, 171.459], ["M9", 114.080, 168.000], ["M9", 114.080, 168.865], ["M9", 114.080, 169.730], ["M9", 114.080, 170.594], ["M9", 114.080, 171.459], ["M9", 104.080, 168.000], ["M9", 104.080, 168.865], ["M9", 104.080, 169.730], ["M9", 104.080, 170.594], ["M9", 104.080, 171.459], ["M9", 164.080, 168.000], ["M9", 164.080, 168.865], ["M9", 164.080, 169.730], ["M9", 164.080, 170.594], ["M9", 164.080, 171.459], ["M9", 154.080, 168.000], ["M9", 154.080, 168.865], ["M9", 154.080, 169.730], ["M9", 154.080, 170.594], ["M9", 154.080, 171.459], ["M9", 214.080, 168.000], ["M9", 214.080, 168.865], ["M9", 214.080, 169.730], ["M9", 214.080, 170.594], ["M9", 214.080, 171.459], ["M9", 204.080, 168.000], ["M9", 204.080, 168.865], ["M9", 204.080, 169.730], ["M9", 204.080, 170.594], ["M9", 204.080, 171.459], ["M9", 264.080, 168.000], ["M9", 264.080, 168.865], ["M9", 264.080, 169.730], ["M9", 264.080, 170.594], ["M9", 264.080, 171.459], ["M9", 254.080, 168.000], ["M9", 254.080, 168.865], ["M9", 254.080, 169.730], ["M9", 254.080, 170.594], ["M9", 254.080, 171.459], ["M9", 314.080, 168.000], ["M9", 314.080, 168.865], ["M9", 314.080, 169.730], ["M9", 314.080, 170.594], ["M9", 314.080, 171.459], ["M9", 304.080, 168.000], ["M9", 304.080, 168.865], ["M9", 304.080, 169.730], ["M9", 304.080, 170.594], ["M9", 304.080, 171.459]]

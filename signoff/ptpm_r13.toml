@@ -18,13 +18,13 @@ gds   = "build/r13/final.gds"
 # Frozen release 1.2 layout
 # ------------------------------------------------------------------------------
 
-# A new layout of the mended RTL keeps the abstract of release 1.2: its
-# outline, pins and their order, and the M8 and M9 supply grid under the bumps
+# A new layout of the mended RTL keeps the outline, pins and pin order of
+# release 1.2. The M8 and M9 mesh is drawn denser for the one shared bump
+# array, so those layers change.
 [frozen]
 start  = "build/r12/final.def"
 keep   = ["pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "release 1.3 places and routes the netlist of three port fixes in the RTL again"
+reason = "release 1.3 places and routes the netlist of three port fixes in the RTL again, under a denser mesh for one shared bump array"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -141,9 +141,9 @@ macro_mw.fakeram7_256x256  = 4.381
 macro_mw.fakeregfile_64x64 = 1.088
 macro_mw.fakeram_256x64    = 0.832
 # Bump feed points, written by scripts/bump_sources.py from the routed DEF
-# 28 VDD and 28 VSS bumps, 5 points on each strap under each
-sources.VDD = [["M9", 14.080, 18.000], ["M9", 14.080, 21.500], ["M9", 14.080, 25.000], ["M9", 14.080, 28.500], ["M9", 14.080, 32.000], ["M9", 4.080, 18.000], ["M9", 4.080, 21.500], ["M9", 4.080, 25.000], ["M9", 4.080, 28.500], ["M9", 4.080, 32.000], ["M9", 64.080, 18.000], ["M9", 64.080, 21.500], ["M9", 64.080, 25.000], ["M9", 64.080, 28.500], ["M9", 64.080, 32.000], ["M9", 54.080, 18.000], ["M9", 54.080, 21.500], ["M9", 54.080, 25.000], ["M9", 54.080, 28.500], ["M9", 54.080, 32.000], ["M9", 114.080, 18.000], ["M9", 114.080, 21.500], ["M9", 114.080, 25.000], ["M9", 114.080, 28.500], ["M9", 114.080, 32.000], ["M9", 104.080, 18.000], ["M9", 104.080, 21.500], ["M9", 104.080, 25.000], ["M9", 104.080, 28.500], ["M9", 104.080, 32.000], ["M9", 164.080, 18.000], ["M9", 164.080, 21.500], ["M9", 164.080, 25.000], ["M9", 164.080, 28.500], ["M9", 164.080, 32.000], ["M9", 154.080, 18.000], ["M9", 154.080, 21.500], ["M9", 154.080, 25.000], ["M9", 154.080, 28.500], ["M9", 154.080, 32.000], ["M9", 214.080, 18.000], ["M9", 214.080, 21.500], ["M9", 214.080, 25.000], ["M9", 214.080, 28.500], ["M9", 214.080, 32.000], ["M9", 204.080, 18.000], ["M9", 204.080, 21.500], ["M9", 204.080, 25.000], ["M9", 204.080, 28.500], ["M9", 204.080, 32.000], ["M9", 264.080, 18.000], ["M9", 264.080, 21.500], ["M9", 264.080, 25.000], ["M9", 264.080, 28.500], ["M9", 264.080, 32.000], ["M9", 254.080, 18.000], ["M9", 254.080, 21.500], ["M9", 254.080, 25.000], ["M9", 254.080, 28.500], ["M9", 254.080, 32.000], ["M9", 314.080, 18.000], ["M9", 314.080, 21.500], ["M9", 314.080, 25.000], ["M9", 314.080, 28.500], ["M9", 314.080, 32.000], ["M9", 304.080, 18.000], ["M9", 304.080, 21.500], ["M9", 304.080, 25.000], ["M9", 304.080, 28.500], ["M9", 304.080, 32.000], ["M9", 14.080, 68.000], ["M9", 14.080, 71.500], ["M9", 14.080, 75.000], ["M9", 14.080, 78.500], ["M9", 14.080, 82.000], ["M9", 4.080, 68.000], ["M9", 4.080, 71.500], ["M9", 4.080, 75.000], ["M9", 4.080, 78.500], ["M9", 4.080, 82.000], ["M9", 64.080, 68.000], ["M9", 64.080, 71.500], ["M9", 64.080, 75.000], ["M9", 64.080, 78.500], ["M9", 64.080, 82.000], ["M9", 54.080, 68.000], ["M9", 54.080, 71.500], ["M9", 54.080, 75.000], ["M9", 54.080, 78.500], ["M9", 54.080, 82.000], ["M9", 114.080, 68.000], ["M9", 114.080, 71.500], ["M9", 114.080, 75.000], ["M9", 114.080, 78.500], ["M9", 114.080, 82.000], ["M9", 104.080, 68.000], ["M9", 104.080, 71.500], ["M9", 104.080, 75.000], ["M9", 104.080, 78.500], ["M9", 104.080, 82.000], ["M9", 164.080, 68.000], ["M9", 164.080, 71.500], ["M9", 164.080, 75.000], ["M9", 164.080, 78.500], ["M9", 164.080, 82.000], ["M9", 154.080, 68.000], ["M9", 154.080, 71.500], ["M9", 154.080, 75.000], ["M9", 154.080, 78.500], ["M9", 154.080, 82.000], ["M9", 214.080, 68.000], ["M9", 214.080, 71.500], ["M9", 214.080, 75.000], ["M9", 214.080, 78.500], ["M9", 214.080, 82.000], ["M9", 204.080, 68.000], ["M9", 204.080, 71.500], ["M9", 204.080, 75.000], ["M9", 204.080, 78.500], ["M9", 204.080, 82.000], ["M9", 264.080, 68.000], ["M9", 264.080, 71.500], ["M9", 264.080, 75.000], ["M9", 264.080, 78.500], ["M9", 264.080, 82.000], ["M9", 254.080, 68.000], ["M9", 254.080, 71.500], ["M9", 254.080, 75.000], ["M9", 254.080, 78.500], ["M9", 254.080, 82.000], ["M9", 314.080, 68.000], ["M9", 314.080, 71.500], ["M9", 314.080, 75.000], ["M9", 314.080, 78.500], ["M9", 314.080, 82.000], ["M9", 304.080, 68.000], ["M9", 304.080, 71.500], ["M9", 304.080, 75.000], ["M9", 304.080, 78.500], ["M9", 304.080, 82.000], ["M9", 14.080, 118.000], ["M9", 14.080, 121.500], ["M9", 14.080, 125.000], ["M9", 14.080, 128.500], ["M9", 14.080, 132.000], ["M9", 4.080, 118.000], ["M9", 4.080, 121.500], ["M9", 4.080, 125.000], ["M9", 4.080, 128.500], ["M9", 4.080, 132.000], ["M9", 64.080, 118.000], ["M9", 64.080, 121.500], ["M9", 64.080, 125.000], ["M9", 64.080, 128.500], ["M9", 64.080, 132.000], ["M9", 54.080, 118.000], ["M9", 54.080, 121.500], ["M9", 54.080, 125.000], ["M9", 54.080, 128.500], ["M9", 54.080, 132.000], ["M9", 114.080, 118.000], ["M9", 114.080, 121.500], ["M9", 114.080, 125.000], ["M9", 114.080, 128.500], ["M9", 114.080, 132.000], ["M9", 104.080, 118.000], ["M9", 104.080, 121.500], ["M9", 104.080, 125.000], ["M9", 104.080, 128.500], ["M9", 104.080, 132.000], ["M9", 164.080, 118.000], ["M9", 164.080, 121.500], ["M9", 164.080, 125.000], ["M9", 164.080, 128.500], ["M9", 164.080, 132.000], ["M9", 154.080, 118.000], ["M9", 154.080, 121.500], ["M9", 154.080, 125.000], ["M9", 154.080, 128.500], ["M9", 154.080, 132.000], ["M9", 214.080, 118.000], ["M9", 214.080, 121.500], ["M9", 214.080, 125.000], ["M9", 214.080, 128.500], ["M9", 214.080, 132.000], ["M9", 204.080, 118.000], ["M9", 204.080, 121.500], ["M9", 204.080, 125.000], ["M9", 204.080, 128.500], ["M9", 204.080, 132.000], ["M9", 264.080, 118.000], ["M9", 264.080, 121.500], ["M9", 264.080, 125.000], ["M9", 264.080, 128.500], ["M9", 264.080, 132.000], ["M9", 254.080, 118.000], ["M9", 254.080, 121.500], ["M9", 254.080, 125.000], ["M9", 254.080, 128.500], ["M9", 254.080, 132.000], ["M9", 314.080, 118.000], ["M9", 314.080, 121.500], ["M9", 314.080, 125.000], ["M9", 314.080, 128.500], ["M9", 314.080, 132.000], ["M9", 304.080, 118.000], ["M9", 304.080, 121.500], ["M9", 304.080, 125.000], ["M9", 304.080, 128.500], ["M9", 304.080, 132.000], ["M9", 14.080, 168.000], ["M9", 14.080, 168.865], ["M9", 14.080, 169.730], ["M9", 14.080, 170.594], ["M9", 14.080, 171.459], ["M9", 4.080, 168.000], ["M9", 4.080, 168.865], ["M9", 4.080, 169.730], ["M9", 4.080, 170.594], ["M9", 4.080, 171.459], ["M9", 64.080, 168.000], ["M9", 64.080, 168.865], ["M9", 64.080, 169.730], ["M9", 64.080, 170.594], ["M9", 64.080, 171.459], ["M9", 54.080, 168.000], ["M9", 54.080, 168.865], ["M9", 54.080, 169.730], ["M9", 54.080, 170.594], ["M9", 54.080, 171.459], ["M9", 114.080, 168.000], ["M9", 114.080, 168.865], ["M9", 114.080, 169.730], ["M9", 114.080, 170.594], ["M9", 114.080, 171.459], ["M9", 104.080, 168.000], ["M9", 104.080, 168.865], ["M9", 104.080, 169.730], ["M9", 104.080, 170.594], ["M9", 104.080, 171.459], ["M9", 164.080, 168.000], ["M9", 164.080, 168.865], ["M9", 164.080, 169.730], ["M9", 164.080, 170.594], ["M9", 164.080, 171.459], ["M9", 154.080, 168.000], ["M9", 154.080, 168.865], ["M9", 154.080, 169.730], ["M9", 154.080, 170.594], ["M9", 154.080, 171.459], ["M9", 214.080, 168.000], ["M9", 214.080, 168.865], ["M9", 214.080, 169.730], ["M9", 214.080, 170.594], ["M9", 214.080, 171.459], ["M9", 204.080, 168.000], ["M9", 204.080, 168.865], ["M9", 204.080, 169.730], ["M9", 204.080, 170.594], ["M9", 204.080, 171.459], ["M9", 264.080, 168.000], ["M9", 264.080, 168.865], ["M9", 264.080, 169.730], ["M9", 264.080, 170.594], ["M9", 264.080, 171.459], ["M9", 254.080, 168.000], ["M9", 254.080, 168.865], ["M9", 254.080, 169.730], ["M9", 254.080, 170.594], ["M9", 254.080, 171.459], ["M9", 314.080, 168.000], ["M9", 314.080, 168.865], ["M9", 314.080, 169.730], ["M9", 314.080, 170.594], ["M9", 314.080, 171.459], ["M9", 304.080, 168.000], ["M9", 304.080, 168.865], ["M9", 304.080, 169.730], ["M9", 304.080, 170.594], ["M9", 304.080, 171.459]]
-sources.VSS = [["M9", 39.080, 1.071], ["M9", 39.080, 2.553], ["M9", 39.080, 4.035], ["M9", 39.080, 5.518], ["M9", 39.080, 7.000], ["M9", 29.080, 1.071], ["M9", 29.080, 2.553], ["M9", 29.080, 4.035], ["M9", 29.080, 5.518], ["M9", 29.080, 7.000], ["M9", 89.080, 1.071], ["M9", 89.080, 2.553], ["M9", 89.080, 4.035], ["M9", 89.080, 5.518], ["M9", 89.080, 7.000], ["M9", 79.080, 1.071], ["M9", 79.080, 2.553], ["M9", 79.080, 4.035], ["M9", 79.080, 5.518], ["M9", 79.080, 7.000], ["M9", 139.080, 1.071], ["M9", 139.080, 2.553], ["M9", 139.080, 4.035], ["M9", 139.080, 5.518], ["M9", 139.080, 7.000], ["M9", 129.080, 1.071], ["M9", 129.080, 2.553], ["M9", 129.080, 4.035], ["M9", 129.080, 5.518], ["M9", 129.080, 7.000], ["M9", 189.080, 1.071], ["M9", 189.080, 2.553], ["M9", 189.080, 4.035], ["M9", 189.080, 5.518], ["M9", 189.080, 7.000], ["M9", 179.080, 1.071], ["M9", 179.080, 2.553], ["M9", 179.080, 4.035], ["M9", 179.080, 5.518], ["M9", 179.080, 7.000], ["M9", 239.080, 1.071], ["M9", 239.080, 2.553], ["M9", 239.080, 4.035], ["M9", 239.080, 5.518], ["M9", 239.080, 7.000], ["M9", 229.080, 1.071], ["M9", 229.080, 2.553], ["M9", 229.080, 4.035], ["M9", 229.080, 5.518], ["M9", 229.080, 7.000], ["M9", 289.080, 1.071], ["M9", 289.080, 2.553], ["M9", 289.080, 4.035], ["M9", 289.080, 5.518], ["M9", 289.080, 7.000], ["M9", 279.080, 1.071], ["M9", 279.080, 2.553], ["M9", 279.080, 4.035], ["M9", 279.080, 5.518], ["M9", 279.080, 7.000], ["M9", 339.080, 1.071], ["M9", 339.080, 2.553], ["M9", 339.080, 4.035], ["M9", 339.080, 5.518], ["M9", 339.080, 7.000], ["M9", 329.080, 1.071], ["M9", 329.080, 2.553], ["M9", 329.080, 4.035], ["M9", 329.080, 5.518], ["M9", 329.080, 7.000], ["M9", 39.080, 43.000], ["M9", 39.080, 46.500], ["M9", 39.080, 50.000], ["M9", 39.080, 53.500], ["M9", 39.080, 57.000], ["M9", 29.080, 43.000], ["M9", 29.080, 46.500], ["M9", 29.080, 50.000], ["M9", 29.080, 53.500], ["M9", 29.080, 57.000], ["M9", 89.080, 43.000], ["M9", 89.080, 46.500], ["M9", 89.080, 50.000], ["M9", 89.080, 53.500], ["M9", 89.080, 57.000], ["M9", 79.080, 43.000], ["M9", 79.080, 46.500], ["M9", 79.080, 50.000], ["M9", 79.080, 53.500], ["M9", 79.080, 57.000], ["M9", 139.080, 43.000], ["M9", 139.080, 46.500], ["M9", 139.080, 50.000], ["M9", 139.080, 53.500], ["M9", 139.080, 57.000], ["M9", 129.080, 43.000], ["M9", 129.080, 46.500], ["M9", 129.080, 50.000], ["M9", 129.080, 53.500], ["M9", 129.080, 57.000], ["M9", 189.080, 43.000], ["M9", 189.080, 46.500], ["M9", 189.080, 50.000], ["M9", 189.080, 53.500], ["M9", 189.080, 57.000], ["M9", 179.080, 43.000], ["M9", 179.080, 46.500], ["M9", 179.080, 50.000], ["M9", 179.080, 53.500], ["M9", 179.080, 57.000], ["M9", 239.080, 43.000], ["M9", 239.080, 46.500], ["M9", 239.080, 50.000], ["M9", 239.080, 53.500], ["M9", 239.080, 57.000], ["M9", 229.080, 43.000], ["M9", 229.080, 46.500], ["M9", 229.080, 50.000], ["M9", 229.080, 53.500], ["M9", 229.080, 57.000], ["M9", 289.080, 43.000], ["M9", 289.080, 46.500], ["M9", 289.080, 50.000], ["M9", 289.080, 53.500], ["M9", 289.080, 57.000], ["M9", 279.080, 43.000], ["M9", 279.080, 46.500], ["M9", 279.080, 50.000], ["M9", 279.080, 53.500], ["M9", 279.080, 57.000], ["M9", 339.080, 43.000], ["M9", 339.080, 46.500], ["M9", 339.080, 50.000], ["M9", 339.080, 53.500], ["M9", 339.080, 57.000], ["M9", 329.080, 43.000], ["M9", 329.080, 46.500], ["M9", 329.080, 50.000], ["M9", 329.080, 53.500], ["M9", 329.080, 57.000], ["M9", 39.080, 93.000], ["M9", 39.080, 96.500], ["M9", 39.080, 100.000], ["M9", 39.080, 103.500], ["M9", 39.080, 107.000], ["M9", 29.080, 93.000], ["M9", 29.080, 96.500], ["M9", 29.080, 100.000], ["M9", 29.080, 103.500], ["M9", 29.080, 107.000], ["M9", 89.080, 93.000], ["M9", 89.080, 96.500], ["M9", 89.080, 100.000], ["M9", 89.080, 103.500], ["M9", 89.080, 107.000], ["M9", 79.080, 93.000], ["M9", 79.080, 96.500], ["M9", 79.080, 100.000], ["M9", 79.080, 103.500], ["M9", 79.080, 107.000], ["M9", 139.080, 93.000], ["M9", 139.080, 96.500], ["M9", 139.080, 100.000], ["M9", 139.080, 103.500], ["M9", 139.080, 107.000], ["M9", 129.080, 93.000], ["M9", 129.080, 96.500], ["M9", 129.080, 100.000], ["M9", 129.080, 103.500], ["M9", 129.080, 107.000], ["M9", 189.080, 93.000], ["M9", 189.080, 96.500], ["M9", 189.080, 100.000], ["M9", 189.080, 103.500], ["M9", 189.080, 107.000], ["M9", 179.080, 93.000], ["M9", 179.080, 96.500], ["M9", 179.080, 100.000], ["M9", 179.080, 103.500], ["M9", 179.080, 107.000], ["M9", 239.080, 93.000], ["M9", 239.080, 96.500], ["M9", 239.080, 100.000], ["M9", 239.080, 103.500], ["M9", 239.080, 107.000], ["M9", 229.080, 93.000], ["M9", 229.080, 96.500], ["M9", 229.080, 100.000], ["M9", 229.080, 103.500], ["M9", 229.080, 107.000], ["M9", 289.080, 93.000], ["M9", 289.080, 96.500], ["M9", 289.080, 100.000], ["M9", 289.080, 103.500], ["M9", 289.080, 107.000], ["M9", 279.080, 93.000], ["M9", 279.080, 96.500], ["M9", 279.080, 100.000], ["M9", 279.080, 103.500], ["M9", 279.080, 107.000], ["M9", 339.080, 93.000], ["M9", 339.080, 96.500], ["M9", 339.080, 100.000], ["M9", 339.080, 103.500], ["M9", 339.080, 107.000], ["M9", 329.080, 93.000], ["M9", 329.080, 96.500], ["M9", 329.080, 100.000], ["M9", 329.080, 103.500], ["M9", 329.080, 107.000], ["M9", 39.080, 143.000], ["M9", 39.080, 146.500], ["M9", 39.080, 150.000], ["M9", 39.080, 153.500], ["M9", 39.080, 157.000], ["M9", 29.080, 143.000], ["M9", 29.080, 146.500], ["M9", 29.080, 150.000], ["M9", 29.080, 153.500], ["M9", 29.080, 157.000], ["M9", 89.080, 143.000], ["M9", 89.080, 146.500], ["M9", 89.080, 150.000], ["M9", 89.080, 153.500], ["M9", 89.080, 157.000], ["M9", 79.080, 143.000], ["M9", 79.080, 146.500], ["M9", 79.080, 150.000], ["M9", 79.080, 153.500], ["M9", 79.080, 157.000], ["M9", 139.080, 143.000], ["M9", 139.080, 146.500], ["M9", 139.080, 150.000], ["M9", 139.080, 153.500], ["M9", 139.080, 157.000], ["M9", 129.080, 143.000], ["M9", 129.080, 146.500], ["M9", 129.080, 150.000], ["M9", 129.080, 153.500], ["M9", 129.080, 157.000], ["M9", 189.080, 143.000], ["M9", 189.080, 146.500], ["M9", 189.080, 150.000], ["M9", 189.080, 153.500], ["M9", 189.080, 157.000], ["M9", 179.080, 143.000], ["M9", 179.080, 146.500], ["M9", 179.080, 150.000], ["M9", 179.080, 153.500], ["M9", 179.080, 157.000], ["M9", 239.080, 143.000], ["M9", 239.080, 146.500], ["M9", 239.080, 150.000], ["M9", 239.080, 153.500], ["M9", 239.080, 157.000], ["M9", 229.080, 143.000], ["M9", 229.080, 146.500], ["M9", 229.080, 150.000], ["M9", 229.080, 153.500], ["M9", 229.080, 157.000], ["M9", 289.080, 143.000], ["M9", 289.080, 146.500], ["M9", 289.080, 150.000], ["M9", 289.080, 153.500], ["M9", 289.080, 157.000], ["M9", 279.080, 143.000], ["M9", 279.080, 146.500], ["M9", 279.080, 150.000], ["M9", 279.080, 153.500], ["M9", 279.080, 157.000], ["M9", 339.080, 143.000], ["M9", 339.080, 146.500], ["M9", 339.080, 150.000], ["M9", 339.080, 153.500], ["M9", 339.080, 157.000], ["M9", 329.080, 143.000], ["M9", 329.080, 146.500], ["M9", 329.080, 150.000], ["M9", 329.080, 153.500], ["M9", 329.080, 157.000]]
+# 14 VDD and 14 VSS bumps, 5 points on each strap under each
+sources.VDD = [["M9", 22.080, 4.265], ["M9", 22.080, 7.765], ["M9", 22.080, 11.265], ["M9", 22.080, 14.765], ["M9", 22.080, 18.265], ["M9", 16.080, 4.265], ["M9", 16.080, 7.765], ["M9", 16.080, 11.265], ["M9", 16.080, 14.765], ["M9", 16.080, 18.265], ["M9", 124.080, 4.265], ["M9", 124.080, 7.765], ["M9", 124.080, 11.265], ["M9", 124.080, 14.765], ["M9", 124.080, 18.265], ["M9", 118.080, 4.265], ["M9", 118.080, 7.765], ["M9", 118.080, 11.265], ["M9", 118.080, 14.765], ["M9", 118.080, 18.265], ["M9", 112.080, 4.265], ["M9", 112.080, 7.765], ["M9", 112.080, 11.265], ["M9", 112.080, 14.765], ["M9", 112.080, 18.265], ["M9", 220.080, 4.265], ["M9", 220.080, 7.765], ["M9", 220.080, 11.265], ["M9", 220.080, 14.765], ["M9", 220.080, 18.265], ["M9", 214.080, 4.265], ["M9", 214.080, 7.765], ["M9", 214.080, 11.265], ["M9", 214.080, 14.765], ["M9", 214.080, 18.265], ["M9", 322.080, 4.265], ["M9", 322.080, 7.765], ["M9", 322.080, 11.265], ["M9", 322.080, 14.765], ["M9", 322.080, 18.265], ["M9", 316.080, 4.265], ["M9", 316.080, 7.765], ["M9", 316.080, 11.265], ["M9", 316.080, 14.765], ["M9", 316.080, 18.265], ["M9", 76.080, 54.265], ["M9", 76.080, 57.765], ["M9", 76.080, 61.265], ["M9", 76.080, 64.765], ["M9", 76.080, 68.265], ["M9", 70.080, 54.265], ["M9", 70.080, 57.765], ["M9", 70.080, 61.265], ["M9", 70.080, 64.765], ["M9", 70.080, 68.265], ["M9", 64.080, 54.265], ["M9", 64.080, 57.765], ["M9", 64.080, 61.265], ["M9", 64.080, 64.765], ["M9", 64.080, 68.265], ["M9", 172.080, 54.265], ["M9", 172.080, 57.765], ["M9", 172.080, 61.265], ["M9", 172.080, 64.765], ["M9", 172.080, 68.265], ["M9", 166.080, 54.265], ["M9", 166.080, 57.765], ["M9", 166.080, 61.265], ["M9", 166.080, 64.765], ["M9", 166.080, 68.265], ["M9", 274.080, 54.265], ["M9", 274.080, 57.765], ["M9", 274.080, 61.265], ["M9", 274.080, 64.765], ["M9", 274.080, 68.265], ["M9", 268.080, 54.265], ["M9", 268.080, 57.765], ["M9", 268.080, 61.265], ["M9", 268.080, 64.765], ["M9", 268.080, 68.265], ["M9", 262.080, 54.265], ["M9", 262.080, 57.765], ["M9", 262.080, 61.265], ["M9", 262.080, 64.765], ["M9", 262.080, 68.265], ["M9", 22.080, 104.265], ["M9", 22.080, 107.765], ["M9", 22.080, 111.265], ["M9", 22.080, 114.765], ["M9", 22.080, 118.265], ["M9", 16.080, 104.265], ["M9", 16.080, 107.765], ["M9", 16.080, 111.265], ["M9", 16.080, 114.765], ["M9", 16.080, 118.265], ["M9", 124.080, 104.265], ["M9", 124.080, 107.765], ["M9", 124.080, 111.265], ["M9", 124.080, 114.765], ["M9", 124.080, 118.265], ["M9", 118.080, 104.265], ["M9", 118.080, 107.765], ["M9", 118.080, 111.265], ["M9", 118.080, 114.765], ["M9", 118.080, 118.265], ["M9", 112.080, 104.265], ["M9", 112.080, 107.765], ["M9", 112.080, 111.265], ["M9", 112.080, 114.765], ["M9", 112.080, 118.265], ["M9", 220.080, 104.265], ["M9", 220.080, 107.765], ["M9", 220.080, 111.265], ["M9", 220.080, 114.765], ["M9", 220.080, 118.265], ["M9", 214.080, 104.265], ["M9", 214.080, 107.765], ["M9", 214.080, 111.265], ["M9", 214.080, 114.765], ["M9", 214.080, 118.265], ["M9", 322.080, 104.265], ["M9", 322.080, 107.765], ["M9", 322.080, 111.265], ["M9", 322.080, 114.765], ["M9", 322.080, 118.265], ["M9", 316.080, 104.265], ["M9", 316.080, 107.765], ["M9", 316.080, 111.265], ["M9", 316.080, 114.765], ["M9", 316.080, 118.265], ["M9", 76.080, 154.265], ["M9", 76.080, 157.765], ["M9", 76.080, 161.265], ["M9", 76.080, 164.765], ["M9", 76.080, 168.265], ["M9", 70.080, 154.265], ["M9", 70.080, 157.765], ["M9", 70.080, 161.265], ["M9", 70.080, 164.765], ["M9", 70.080, 168.265], ["M9", 64.080, 154.265], ["M9", 64.080, 157.765], ["M9", 64.080, 161.265], ["M9", 64.080, 164.765], ["M9", 64.080, 168.265], ["M9", 172.080, 154.265], ["M9", 172.080, 157.765], ["M9", 172.080, 161.265], ["M9", 172.080, 164.765], ["M9", 172.080, 168.265], ["M9", 166.080, 154.265], ["M9", 166.080, 157.765], ["M9", 166.080, 161.265], ["M9", 166.080, 164.765], ["M9", 166.080, 168.265], ["M9", 274.080, 154.265], ["M9", 274.080, 157.765], ["M9", 274.080, 161.265], ["M9", 274.080, 164.765], ["M9", 274.080, 168.265], ["M9", 268.080, 154.265], ["M9", 268.080, 157.765], ["M9", 268.080, 161.265], ["M9", 268.080, 164.765], ["M9", 268.080, 168.265], ["M9", 262.080, 154.265], ["M9", 262.080, 157.765], ["M9", 262.080, 161.265], ["M9", 262.080, 164.765], ["M9", 262.080, 168.265]]
+sources.VSS = [["M9", 73.080, 4.265], ["M9", 73.080, 7.765], ["M9", 73.080, 11.265], ["M9", 73.080, 14.765], ["M9", 73.080, 18.265], ["M9", 67.080, 4.265], ["M9", 67.080, 7.765], ["M9", 67.080, 11.265], ["M9", 67.080, 14.765], ["M9", 67.080, 18.265], ["M9", 175.080, 4.265], ["M9", 175.080, 7.765], ["M9", 175.080, 11.265], ["M9", 175.080, 14.765], ["M9", 175.080, 18.265], ["M9", 169.080, 4.265], ["M9", 169.080, 7.765], ["M9", 169.080, 11.265], ["M9", 169.080, 14.765], ["M9", 169.080, 18.265], ["M9", 163.080, 4.265], ["M9", 163.080, 7.765], ["M9", 163.080, 11.265], ["M9", 163.080, 14.765], ["M9", 163.080, 18.265], ["M9", 271.080, 4.265], ["M9", 271.080, 7.765], ["M9", 271.080, 11.265], ["M9", 271.080, 14.765], ["M9", 271.080, 18.265], ["M9", 265.080, 4.265], ["M9", 265.080, 7.765], ["M9", 265.080, 11.265], ["M9", 265.080, 14.765], ["M9", 265.080, 18.265], ["M9", 25.080, 54.265], ["M9", 25.080, 57.765], ["M9", 25.080, 61.265], ["M9", 25.080, 64.765], ["M9", 25.080, 68.265], ["M9", 19.080, 54.265], ["M9", 19.080, 57.765], ["M9", 19.080, 61.265], ["M9", 19.080, 64.765], ["M9", 19.080, 68.265], ["M9", 13.080, 54.265], ["M9", 13.080, 57.765], ["M9", 13.080, 61.265], ["M9", 13.080, 64.765], ["M9", 13.080, 68.265], ["M9", 121.080, 54.265], ["M9", 121.080, 57.765], ["M9", 121.080, 61.265], ["M9", 121.080, 64.765], ["M9", 121.080, 68.265], ["M9", 115.080, 54.265], ["M9", 115.080, 57.765], ["M9", 115.080, 61.265], ["M9", 115.080, 64.765], ["M9", 115.080, 68.265], ["M9", 223.080, 54.265], ["M9", 223.080, 57.765], ["M9", 223.080, 61.265], ["M9", 223.080, 64.765], ["M9", 223.080, 68.265], ["M9", 217.080, 54.265], ["M9", 217.080, 57.765], ["M9", 217.080, 61.265], ["M9", 217.080, 64.765], ["M9", 217.080, 68.265], ["M9", 325.080, 54.265], ["M9", 325.080, 57.765], ["M9", 325.080, 61.265], ["M9", 325.080, 64.765], ["M9", 325.080, 68.265], ["M9", 319.080, 54.265], ["M9", 319.080, 57.765], ["M9", 319.080, 61.265], ["M9", 319.080, 64.765], ["M9", 319.080, 68.265], ["M9", 313.080, 54.265], ["M9", 313.080, 57.765], ["M9", 313.080, 61.265], ["M9", 313.080, 64.765], ["M9", 313.080, 68.265], ["M9", 73.080, 104.265], ["M9", 73.080, 107.765], ["M9", 73.080, 111.265], ["M9", 73.080, 114.765], ["M9", 73.080, 118.265], ["M9", 67.080, 104.265], ["M9", 67.080, 107.765], ["M9", 67.080, 111.265], ["M9", 67.080, 114.765], ["M9", 67.080, 118.265], ["M9", 175.080, 104.265], ["M9", 175.080, 107.765], ["M9", 175.080, 111.265], ["M9", 175.080, 114.765], ["M9", 175.080, 118.265], ["M9", 169.080, 104.265], ["M9", 169.080, 107.765], ["M9", 169.080, 111.265], ["M9", 169.080, 114.765], ["M9", 169.080, 118.265], ["M9", 163.080, 104.265], ["M9", 163.080, 107.765], ["M9", 163.080, 111.265], ["M9", 163.080, 114.765], ["M9", 163.080, 118.265], ["M9", 271.080, 104.265], ["M9", 271.080, 107.765], ["M9", 271.080, 111.265], ["M9", 271.080, 114.765], ["M9", 271.080, 118.265], ["M9", 265.080, 104.265], ["M9", 265.080, 107.765], ["M9", 265.080, 111.265], ["M9", 265.080, 114.765], ["M9", 265.080, 118.265], ["M9", 25.080, 154.265], ["M9", 25.080, 157.765], ["M9", 25.080, 161.265], ["M9", 25.080, 164.765], ["M9", 25.080, 168.265], ["M9", 19.080, 154.265], ["M9", 19.080, 157.765], ["M9", 19.080, 161.265], ["M9", 19.080, 164.765], ["M9", 19.080, 168.265], ["M9", 13.080, 154.265], ["M9", 13.080, 157.765], ["M9", 13.080, 161.265], ["M9", 13.080, 164.765], ["M9", 13.080, 168.265], ["M9", 121.080, 154.265], ["M9", 121.080, 157.765], ["M9", 121.080, 161.265], ["M9", 121.080, 164.765], ["M9", 121.080, 168.265], ["M9", 115.080, 154.265], ["M9", 115.080, 157.765], ["M9", 115.080, 161.265], ["M9", 115.080, 164.765], ["M9", 115.080, 168.265], ["M9", 223.080, 154.265], ["M9", 223.080, 157.765], ["M9", 223.080, 161.265], ["M9", 223.080, 164.765], ["M9", 223.080, 168.265], ["M9", 217.080, 154.265], ["M9", 217.080, 157.765], ["M9", 217.080, 161.265], ["M9", 217.080, 164.765], ["M9", 217.080, 168.265], ["M9", 325.080, 154.265], ["M9", 325.080, 157.765], ["M9", 325.080, 161.265], ["M9", 325.080, 164.765], ["M9", 325.080, 168.265], ["M9", 319.080, 154.265], ["M9", 319.080, 157.765], ["M9", 319.080, 161.265], ["M9", 319.080, 164.765], ["M9", 319.080, 168.265], ["M9", 313.080, 154.265], ["M9", 313.080, 157.765], ["M9", 313.080, 161.265], ["M9", 313.080, 164.765], ["M9", 313.080, 168.265]]
 # End of bump feed points
 
 # ------------------------------------------------------------------------------
