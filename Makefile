@@ -24,7 +24,7 @@ export BUILD THREADS
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route gds final check_floorplan check_chains four_state sram_enables check signoff signoff_1.1 signoff_1.0 model clean FORCE
+.PHONY: synth floorplan place cts route gds final check_floorplan check_chains four_state sram_enables check signoff signoff_1.2 signoff_1.0 model clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/7_scan.odb
@@ -96,13 +96,14 @@ layout_cells:
 check:
 	scripts/check.sh
 
-# The same checks with the whole sign-off run of release 1.2, or with that of
-# release 1.1 or 1.0
+# The same checks with the whole sign-off run of release 1.3, or with that of
+# release 1.2 or 1.0. Release 1.1 is an ECO that later layouts do not need,
+# so its layout and whole run are left out of these targets.
 signoff:
 	scripts/check.sh --whole
 
-signoff_1.1:
-	SIGNOFF_CONFIG=signoff/ptpm_eco.toml scripts/check.sh --whole
+signoff_1.2:
+	SIGNOFF_CONFIG=signoff/ptpm_r12.toml scripts/check.sh --whole
 
 signoff_1.0:
 	SIGNOFF_CONFIG=signoff/ptpm.toml scripts/check.sh --whole

@@ -276,3 +276,13 @@ from above only (PR-5). Run 45, the release run of release 1.2 from a clean
 checkout of commit 8a96bbd, ran the checks named for PR-1, PR-2, PR-3 and
 PR-5 again beside the whole sign-off with the release bars, which passed (run
 record "Release 1.2 sign-off").
+
+Release 1.3 changes no part of the architecture, so its plan had no review
+of its own. Its layout reuses the stage scripts of release 1.2, so the
+checks named for PR-1, PR-3 and PR-5 run on it as well: its clock arrival
+stays within 1.5 ps of release 1.2 (``make compare_clocks``), its routed
+netlist shifts through its 16 chains, and its floorplan check is bounded from
+above. For PR-2, ``make release_defs`` now holds the final DEFs of releases
+1.0 and 1.2, since the release 1.1 ECO layout is no longer built; its self-test
+still rejects a changed copy.
+

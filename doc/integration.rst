@@ -273,37 +273,46 @@ SRAM enable low, and the SRAMs have no test of their own in the block.
 7.1 Bumps
 ---------
 
-The block takes one supply pair, VDD and VSS, from the chip's bump arrays
-straight onto its M9 straps. M8 and M9 carry VDD and VSS alternating every
-5 um in straps 2 um wide. In the routed DEF the M9 VDD straps are centred at
-x = 4.08 + 10k um and the VSS straps at x = 9.08 + 10k um (k = 0 to 33), from
-y = 1.07 to 171.46 um. On M8 the VDD straps are centred at y = 2.08 + 10k um
-and the VSS straps at y = 7.08 + 10k um (k = 0 to 16).
+The block takes one supply pair, VDD and VSS, from one bump array of 50 um
+pitch straight onto its M9 straps. M8 and M9 carry VDD and VSS alternating
+every 3 um in straps 2 um wide. In the routed DEF the M9 VDD straps are
+centred at x = 4.08 + 6k um (k = 0 to 56) and the VSS straps at
+x = 7.08 + 6k um (k = 0 to 55), from y = 1.07 to 171.46 um. On M8 the VDD
+straps are centred at y = 2.08 + 6k um (k = 0 to 28) and the VSS straps at
+y = 5.08 + 6k um (k = 0 to 27).
 
-The static IR result of section 7.3 holds only for the bump places listed
-below, relative to the origin of the block at its south-west corner. Each
-landing must cover two M9 straps of its own net, one 5 um west and one 5 um
-east of the bump centre.
+The array has 7 columns and 4 rows, the most whose 16 um landings lie wholly
+over the die, and VDD and VSS share its sites in a checkerboard. Its places
+are listed below, relative to the origin of the block at its south-west
+corner. The static IR result of section 7.3 holds only for these places.
 
-======  ================  ============  ===============  ============  ==============================
-Rail    First bump (um)   Pitch (um)    Bumps reaching   Landing       Straps under each landing
-                                        the block
-======  ================  ============  ===============  ============  ==============================
-VDD     (9.08, 25.00)     50 by 50      28, 7 columns    16 by 16 um   M9 VDD at x - 5 and x + 5 um
-                                        by 4 rows
-VSS     (34.08, 0.00)     50 by 50      28, 7 columns    16 by 16 um   M9 VSS at x - 5 and x + 5 um
-                                        by 4 rows
-======  ================  ============  ===============  ============  ==============================
+======  ==========================  ==========  ===========================  ============
+Row     y (um)                      VDD at x    VSS at x                     Landing
+======  ==========================  ==========  ===========================  ============
+0       11.27                       19.08,      69.08, 169.08, 269.08        16 by 16 um
+                                    119.08,
+                                    219.08,
+                                    319.08
+1       61.27                       69.08,      19.08, 119.08, 219.08,       16 by 16 um
+                                    169.08,     319.08
+                                    269.08
+2       111.27                      as row 0    as row 0                     16 by 16 um
+3       161.27                      as row 1    as row 1                     16 by 16 um
+======  ==========================  ==========  ===========================  ============
 
-The VDD rows lie at y = 25, 75, 125 and 175 um and the VSS rows at y = 0, 50,
-100 and 150 um. The VSS row on the south edge and the VDD row on the north
-edge land partly off the die and feed the straps where their landings overlap
-the block. A landing still covers both of its straps in full with its centre
-up to 2 um east or west of its place, but the IR drop was computed at the
-places listed only. The places were checked against the routed DEF by
-``scripts/bump_sources.py build/ptpm/final.def --check signoff/ptpm.toml``,
-which passed for 28 VDD and 28 VSS bumps. Sign-off feeds each rail at five
-points along each strap under every landing, 280 points a rail.
+Each rail has 14 bumps. A bump feeds every M9 strap of its own net that lies
+wholly under its landing, two or three of them, because the 50 um pitch is
+not a multiple of the 6 um strap pitch. The places were checked against the
+routed DEF by ``scripts/bump_sources.py build/r13/final.def --check
+signoff/ptpm_r13.toml``, which passed for 14 VDD and 14 VSS bumps. Sign-off
+feeds each rail at five points along each strap under every landing, 170
+points a rail.
+
+Releases 1.0 to 1.2 were judged with two separate arrays, VDD from
+(9.08, 25) um and VSS from (34.08, 0) um, whose VSS row on the south edge and
+VDD row beyond the north edge lie partly off the die. A block of those
+releases needs a bump of each rail every 35.4 um, which one 50 um array
+cannot give.
 
 7.2 Power of the workloads
 --------------------------
@@ -349,22 +358,26 @@ full-load total that the grid carries is therefore about 149 mW.
 
 The static IR drop inside the block is held to 3% per rail at 1.25 times
 full-load power, which sign-off checks as 2.4% at full-load power. The drop
-from the bumps of section 7.1 at full load with the macro model of section 7.2
-is listed below, from sign-off's IR check in runs 32 and 33 (section 9).
+of release 1.3 from the bumps of section 7.1 at full load with the macro model
+of section 7.2 is listed below, from sign-off's IR check in run 48
+(section 9).
 
-======  ==========  ==========  ======  ======  =======================
+======  ==========  ==========  ======  ======  =========================================
 Rail    Power       Worst drop  Drop    Limit   Worst place (um)
-======  ==========  ==========  ======  ======  =======================
-VDD     149 mW      14.4 mV     2.05%   2.4%    (160.5, 109.9)
-VSS     149 mW      12.9 mV     1.84%   2.4%    (159.6, 102.1)
-======  ==========  ==========  ======  ======  =======================
+======  ==========  ==========  ======  ======  =========================================
+VDD     147 mW      12.2 mV     1.74%   2.4%    (166.0, 7.3), queue slice 0 of port 2
+VSS     147 mW      14.0 mV     2.00%   2.4%    (25.7, 11.3), a clock buffer in the queue
+                                                row of port 0
+======  ==========  ==========  ======  ======  =========================================
 
-Release 1.1 draws 149.12 mW in the same model and drops 14.3 mV (2.05%) on
-VDD and 12.8 mV (1.83%) on VSS at the same two buffers (runs 38 and 39).
+Both rails pass, at 170 feed points each. The worst drop lies in the queue
+row along the south edge, where each rail has a bump every 100 um. Package
+and bump drop come on top of these figures and belong to the parent's budget.
 
-Both rails pass, at 280 feed points each. The worst drop lies near the middle
-of the die, between bumps. Package and bump drop come on top of these figures
-and belong to the parent's budget.
+The figures of releases 1.0 to 1.2 (2.05% and 1.83% in release 1.1, 1.58% and
+1.48% in release 1.2) were computed with the two arrays of section 7.1 and do
+not hold for one 50 um array. Under the shared array the release 1.2 layout
+drops 2.38% on VDD and 2.83% on VSS (run 46), over the limit.
 
 8. Views
 ========
@@ -480,7 +493,8 @@ slack +7.1 ps at FF in both modes. The items still open are listed below.
 - Hold margins are small. Sign-off's hold slack is +7.1 ps at FF, and the
   capture inputs keep +13.8 ps at FF in the views check. A parent that times
   the block flat may read hold a few ps worse than the block does itself.
-- The VDD drop is 2.05% against 2.4% at full load.
+- The IR figures of releases 1.0 to 1.2 rest on two separate bump arrays
+  (section 7.1). Release 1.3 drops 2.00% on VSS against 2.4% from one array.
 - The SRAMs are the kit's fakeram views, with typical-only timing views and no
   layout. Every path, power figure and IR figure through them is an estimate,
   and their Liberty power is a placeholder.
@@ -579,8 +593,9 @@ Partial load   13.67 (10.43 +      12.56 (9.32 +       16.7%
                3.24)               3.24)
 =============  ==================  ==================  =================
 
-Sign-off's IR check of run 43 feeds each rail at the bumps of section 7.1
-with the macro model of section 7.2. The drop at full load is listed below.
+Sign-off's IR check of run 43 feeds each rail at the two arrays of releases
+1.0 to 1.2 (section 7.1) with the macro model of section 7.2. The drop at
+full load is listed below. It does not hold for one 50 um array.
 
 ======  ==========  ======  ======  ===============================================
 Rail    Worst drop  Drop    Limit   Worst place (um)
@@ -591,3 +606,98 @@ VSS     10.4 mV     1.48%   2.4%    (8.6, 15.2), at port 0's lowest queue slice
 
 Release 1.1 dropped 2.05% on VDD and 1.83% on VSS, both near the middle of
 the die (runs 38 and 39).
+
+11. Release 1.3
+===============
+
+Release 1.3 mends three faults at the ports in the RTL and is laid out again
+under a denser mesh for one shared bump array (specification, section 15).
+Its pins, pin order, outline, macro places and port budgets are those of
+release 1.2, and its bumps and IR result are those of sections 7.1 and 7.3.
+Its views are made by ``make r13_views`` from ``build/r13``. The figures
+below come from the layout of run 48 (commit b7af618) unless they name
+another run.
+
+11.1 Changes at the ports
+-------------------------
+
+The changes that a parent sees are listed below.
+
+==========================================  ==================================================
+Case                                        Release 1.3
+==========================================  ==================================================
+Report cut by a reset                       the abort word has ``rpt_tkeep`` = 8'h00, and every
+                                            word of a complete report 8'hFF; a host discards a
+                                            report whose last word keeps no bytes
+Configuration packet cut by a core reset    one status 3 report, after the packet's ``tlast``
+                                            word, however many core resets come during the
+                                            discard
+Write of 0x0002 that changes a slot         the slot's d_ms is cleared at every port, so its
+                                            new domain counts ``no_path`` until a Follow_Up of
+                                            that domain at the port
+==========================================  ==================================================
+
+11.2 Clock arrival
+------------------
+
+The tree is built as in release 1.2, and the arrival stage holds the mean
+register arrival of release 1.1, so a parent balanced to section 3.3 needs no
+change. The mean register arrival is listed below in ps, from the flow's
+clock report, with the change from release 1.2 (``make compare_clocks``,
+which also reads both hand-off constraints).
+
+=================  ===============  ===============  ===============
+Clock              SS               TT               FF
+=================  ===============  ===============  ===============
+``clk_core`` 1.2   300.1            229.0            190.9
+``clk_core`` 1.3   301.6 (+1.5)     229.1 (+0.1)     189.6 (-1.3)
+``clk_host`` 1.2   153.9            116.5            96.0
+``clk_host`` 1.3   153.4 (-0.5)     115.9 (-0.6)     95.4 (-0.6)
+=================  ===============  ===============  ===============
+
+The ``clk_core`` flip-flops lie between 274.7 and 329.4 ps at SS, and every
+register on a port path lies within 26.9 ps of the mean at SS in the flow's
+report. The timing models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` at a 40 ps clock slew are listed below.
+
+=====================  ================  ================  ================
+Clock                  SS                TT                FF
+=====================  ================  ================  ================
+``clk_core``           220.4 to 343.0    169.0 to 260.1    140.5 to 215.0
+``clk_host``           144.1 to 161.2    109.5 to 122.9    90.2 to 102.4
+=====================  ================  ================  ================
+
+11.3 Views and port timing
+--------------------------
+
+``make r13_check_views THREADS=4 -j 4`` checked the views of release 1.3
+against the block's timing. The constraints read back matched sign-off's in
+both modes (5,030 statements in functional mode and 5,029 in shift mode),
+and all 1,668 ports passed, with the models within 3 ps at the nine probed
+ports. The capture inputs keep +14.5 ps of hold at FF in the block's own
+timing with the hand-off constraints (release 1.2: +8.0 ps), and +39.9 ps of
+setup at SS. Inside the block the hold slack is +6.6 ps at FF for
+``clk_core`` and +13.4 ps for ``clk_host``.
+
+11.4 Power and IR
+-----------------
+
+The power of the three workloads is listed below in mW at TT, measured by
+``make r12_power`` (run 42) and ``make r13_power`` (run 48), each with its
+release's workload. The gate-level runs have no delays, so glitch power is
+modeled in neither release.
+
+=============  ==================  ==================  =================
+Workload       Release 1.2         Release 1.3         Cells against
+                                                       full load, 1.3
+=============  ==================  ==================  =================
+Full load      107.78 (55.67 +     108.86 (56.71 +
+               52.11)              52.14)
+Idle           9.26 (6.16 +        9.43 (6.33 +        11.2%
+               3.10)               3.10)
+Partial load   12.56 (9.32 +       12.69 (9.45 +       16.7%
+               3.24)               3.24)
+=============  ==================  ==================  =================
+
+The static IR drop from the shared bump array is given in section 7.3.
+

@@ -825,33 +825,36 @@ M5       straps                                       0.12     5.4
 M6       straps                                       0.288    5.4
 M7       straps to the mesh                           0.544    21.6
 M7       straps over the macros                       0.544    4.0
-M8       mesh, VDD and VSS alternating every 5 um     2.0      10.0
-M9       mesh, VDD and VSS alternating every 5 um     2.0      10.0
+M8       mesh, VDD and VSS alternating every 3 um     2.0      6.0
+M9       mesh, VDD and VSS alternating every 3 um     2.0      6.0
 =======  ===========================================  =======  =======
 
 Over each macro, M5 straps pick up its horizontal M4 supply bars and M6 and M7
-carry them to the M8 mesh, which crosses every macro. VDD bumps lie on a 50 um
-grid from (9.08, 25) um of the die, and VSS bumps on the same grid from
-(34.08, 0) um, half a pitch east and south. The rows at the north and south
-edges land partly off the die, and 28 bumps of each rail reach the block. A
-bump lands midway between two M9 straps of its own net, 5 um either side of
-its centre, so its 16 um landing covers both. Sign-off feeds each rail at five
-points along each of these straps under every landing, which
-``scripts/bump_sources.py`` derives from the routed DEF. The static IR limit
-is given in section 10.
+carry them to the M8 mesh, which crosses every macro. The supply comes from
+one bump array of 50 um pitch over the block, whose sites VDD and VSS share in
+a checkerboard. The array holds 7 columns from x = 19.08 um and 4 rows from
+y = 11.27 um of the die, the most whose 16 um landings lie wholly over it,
+so each rail has 14 bumps and a bump of its own every 70.7 um along the
+diagonals. The south-west site lies midway between two M9 VDD straps. The
+50 um pitch is not a multiple of the 6 um strap pitch, so the straps under a
+landing shift from site to site, and each landing covers two or three
+straps of its own net. Sign-off feeds each rail at five points along
+each of these straps, 170 points a rail, which ``scripts/bump_sources.py``
+derives from the routed DEF. Integration notes section 7.1 gives the places.
+The static IR limit is given in section 10.
 
 The widths and pitches follow from the full-load current. In sign-off's model
 the block draws about 150 mW at full load (section 10), 214 mA a rail, or
-3.7 uA per um2 of core, so an interior bump feeds a 50 by 50 um cell with
-about 9 mA. The M8 and M9 straps spread that current from the landing like a
-sheet of rho p / w per square, with rho = 0.40 ohm per square on both layers
-and straps of width w every p um. Spreading from a landing of about 8 um
-radius to the far corner of the cell, about 35 um away, costs
-I / (2 pi) ln(35 / 8), or 2.1 mV per ohm per square at 9 mA. The first mesh,
-1.6 um straps every 25 um, had 6.3 ohm per square and so spent about 13 mV of
-the 16.8 mV limit in M8 and M9 alone. Straps of 2 um, the widest that the
-kit's rules allow on M8 and M9, every 10 um give 2.0 ohm per square and about
-4 mV.
+3.7 uA per um2 of core. With a bump of each rail on every other site of the
+50 um array, an interior bump feeds 5,000 um2 with about 18.5 mA, and the
+farthest point of its share lies 50 um away, at a site of the other rail.
+The M8 and M9 straps spread that current from the landing like a sheet of
+rho p / w per square, with rho = 0.40 ohm per square on both layers and
+straps of width w every p um. Spreading from a landing of about 8 um radius
+to 50 um costs I / (2 pi) ln(50 / 8), or 5.4 mV per ohm per square at
+18.5 mA. Straps of 2 um, the widest that the kit's rules allow on M8 and M9,
+every 10 um a rail give 2.0 ohm per square and about 10.8 mV of the 16.8 mV
+limit. Every 6 um a rail they give 1.2 ohm per square and about 6.5 mV.
 
 Below the mesh the drop is local. A queue slice draws 3.1 mW at full load,
 1.97 mW of Liberty power and 1.09 mW of access power, so 4.4 mA flows
@@ -865,17 +868,24 @@ strap along that edge. The M5 to M7 straps of the standard-cell area are
 unchanged, because they take signal tracks: M7 straps every 10.8 um cost
 26 ps of setup slack in a trial layout.
 
-The drop at full load in each layout is listed below, from sign-off's IR
-check (run record "Static IR drop at full load").
+The drop at full load of the release 1.3 layout is listed below for both
+meshes, from sign-off's IR check with the shared array (run record "Release
+1.3 sign-off"). The hot spots lie in the queue row along the south edge,
+where each rail has a bump only every 100 um.
 
 ==============================================  ===========  ===========
-Grid                                            VDD          VSS
+Mesh                                            VDD          VSS
 ==============================================  ===========  ===========
-First grid, 1.6 um every 25 um                  4.02%        4.20%
-2 um every 12.5 um, 0.544 um M7 over macros     2.42%        1.84%
-2 um every 10 um, VDD strap on the south edge   1.79%        1.69%
-The same with the SLVT tree (released layout)   2.05%        1.84%
+2 um every 10 um a rail (release 1.2 mesh)      2.43%        2.90%
+2 um every 6 um a rail (release 1.3)            1.74%        2.00%
 ==============================================  ===========  ===========
+
+Releases 1.0 to 1.2 were judged with two separate 50 um arrays, one a rail,
+offset by half a pitch, with rows partly off the die. That plan fed each rail
+from a bump every 35.4 um, more than one array over the block can give, so
+their figures (run record "Static IR drop at full load") do not show the
+margin. Under the shared array the release 1.2 layout drops 2.38% on VDD and
+2.83% on VSS.
 
 8. Clock structure
 ==================
@@ -1377,9 +1387,9 @@ same locked limits, the patched copy as its design, the reference synthesis
 as the netlist that the equivalence check compares with, and a frozen table.
 That table holds pins, pin order, outline, clock tree and placement to the
 start database and keeps the M8 and M9 layers, so that the grid is shown
-unchanged. ``make signoff`` builds both releases from a clean checkout and
-judges release 1.1 with this configuration, and ``make signoff_1.0`` judges
-release 1.0 with its own. Release 1.1 passed with the release bars at commit
+unchanged. At commit f82cbfd ``make signoff_1.1`` builds both releases from
+a clean checkout and judges release 1.1 with this configuration, and
+``make signoff_1.0`` judges release 1.0 with its own. Release 1.1 passed with the release bars at commit
 fc5cb34 (run record "Release 1.1 sign-off"), with the setup and hold slack
 of release 1.0 and its IR drop within 0.01 percentage points.
 
@@ -1402,7 +1412,7 @@ and the settings in ``tools/hooks_r12.tcl``, which the stages of releases 1.0
 and 1.1 never read. A change for release 1.2 therefore cannot rebuild the
 earlier releases differently. The reports, power runs and views share the
 release 1.0 scripts, so that the releases are measured alike. ``make check``
-and ``make signoff`` compare the final DEFs of releases 1.0 and 1.1 with the
+and ``make signoff`` compare the final DEFs of releases 1.0 and 1.2 with the
 checksums of their release runs and fail on a difference.
 
 14.2 Clock tree and arrival
@@ -1468,10 +1478,61 @@ Release 1.2 has a sign-off configuration of its own (``ptpm-r12``) with the
 locked limits, the patched copy as its design and the reference synthesis of
 release 1.1 as its netlist. Its frozen table holds pins, pin order and
 outline to the final layout of release 1.1 and keeps the M8 and M9 layers.
-``make signoff`` builds the three releases and judges release 1.2, and
-``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier ones. The
+``make signoff_1.2`` builds releases 1.0 and 1.2 and judges release 1.2. The
 scan chains keep the order that the placement stitch gives them, and the
 routed netlist is shifted through the chain list traced on the routed DEF
 (``make r12_scan_shift``). Release 1.2 passed with the release bars at commit
 8a96bbd (run record "Release 1.2 sign-off", run 45), with the setup and hold
 slack that its recording run gave.
+
+15. Release 1.3
+===============
+
+15.1 Scope
+----------
+
+Release 1.3 mends three faults at the ports and is laid out again. The rules
+that change are those of the abort word (interface section 4.3), of the
+report of a packet cut by a core reset (section 4.2) and of the d_ms entries
+of a domain slot that a register write changes (section 2.7). No feature is
+added. The frozen RTL, testbench and cases and the release 1.1 patches stay
+as they are. The release 1.3 patches of RTL and testbench lie in
+``eco/r13``, and ``make r13_source`` applies them to a copy of the patched
+release 1.1 sources.
+
+The RTL changes are listed below.
+
+================================  =============================================================
+Module                            Change
+================================  =============================================================
+``ptpm_host_sender``              the abort word is sent with ``rpt_tkeep`` = 8'h00
+``ptpm_host_receiver``            the cut report is offered to the sender only once the
+                                  discard has ended, and its opcode and tag are taken at the
+                                  first core reset of the packet
+``ptpm_host_registers``           a write of 0x0002 gives a pulse for each slot whose
+                                  domainNumber or valid bit it changes, one cycle later
+``ptpm_host``, ``ptpm``           the pulses pass to the d_ms table
+``ptpm_dms_table``                a pulse clears the valid bits of its slot at the four ports
+================================  =============================================================
+
+15.2 Layout
+-----------
+
+Release 1.3 is a new layout of the reference synthesis of its RTL, in
+``build/r13``, by the stage scripts of release 1.2 with the grid of
+``flow/r13/grid.tcl``. Pins, pin order, outline, macro places and the target
+arrival of the clock trees are those of release 1.2. The M8 and M9 straps lie
+every 6 um a rail in place of 10 um, for the one shared bump array of
+section 7. The mesh carries no signal, so the signal layers are unchanged.
+
+15.3 Sign-off of release 1.3
+----------------------------
+
+Release 1.3 has a sign-off configuration of its own (``ptpm-r13``) with the
+locked limits, the release 1.3 copy as its design and the reference synthesis
+of its RTL as its netlist. Its frozen table holds pins, pin order and outline
+to the final layout of release 1.2, and its IR check takes the feed points of
+the shared array. ``make signoff`` builds releases 1.0, 1.2 and 1.3 and
+judges release 1.3. The release 1.1 ECO stages are no longer built there,
+since no later layout starts from them.
+
