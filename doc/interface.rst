@@ -307,7 +307,10 @@ Sample and a full merge buffer                  The accumulators count it. The h
 Configuration packet and a core reset           The host side discards the rest of the packet through ``tlast``. Once the
                                                 ``tlast`` word is taken and the core is ready, it sends one status 3 report,
                                                 however many core resets come during the discard. Nothing of the packet
-                                                executes.
+                                                executes. The block holds one such report at a time. A later packet cut
+                                                while that report still waits to be sent, for example behind a held
+                                                ``rpt_tready``, gets no report of its own, and the one report carries the
+                                                first packet's opcode and tag.
 Configuration packet and a host reset           The parser returns to the start of a packet. Words after the reset start a new
                                                 packet.
 Report packet and a core reset                  A report that had begun ends with the abort word after the reset. A report not
