@@ -56,6 +56,9 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 43    1.2 sign-off, recorded    75b9759     sign-off         +16.6 ps    0           +7.0 ps     n/a                 pass        19,699 um2    Release 1.2 sign-off
 44    make signoff, 1.2         8f33311     sign-off part    n/a         n/a         n/a         n/a                 n/a         19,699 um2    Release 1.2 sign-off
 45    make signoff, 1.2         8a96bbd     sign-off         +16.6 ps    0           +7.0 ps     n/a                 pass        19,699 um2    Release 1.2 sign-off
+46    IR, 1.2, one array        b7af618     sign-off part    n/a         n/a         n/a         n/a                 n/a         19,699 um2    Release 1.3 sign-off
+47    1.3 layout, 1.2 mesh      6b4da83     detailed route   +11.9 ps    0           +7.4 ps     none                0           19,933 um2    Release 1.3 sign-off
+48    1.3 layout                b7af618     detailed route   +17.8 ps    0           +6.6 ps     none                0           19,953 um2    Release 1.3 sign-off
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
 Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39, 43 and 45 give sign-off's own timing of the routed
@@ -75,7 +78,11 @@ are those of release 1.2, a new layout of the release 1.1 netlist in
 ``signoff run signoff/ptpm_r12.toml --record``. Run 45 is its release run,
 ``SIGNOFF_ARGS=--release make signoff`` from a clean checkout.
 ``layout_r12.png`` shows the routed design of run 42, drawn as ``layout.png``
-is.
+is. Runs 46 to 50 are those of release 1.3, a new layout of its patched RTL
+in ``build/r13``. Runs 46 to 48 ran sign-off's power and IR checks alone
+with the one shared bump array, on the release 1.2 layout (run 46) and on
+the release 1.3 layout with the release 1.2 mesh (run 47) and with its own
+(run 48). ``layout_r13.png`` shows the routed design of run 48.
 Every figure rests on the typical-only SRAM timing views derated by 10%, so
 paths through the macros are estimates.
 

@@ -1,0 +1,116 @@
+=====================
+Release 1.3 sign-off
+=====================
+
+1. Port faults
+==============
+
+Three faults at the ports of release 1.2 gave a wrong or lost answer to legal
+input. Release 1.3 mends each in the RTL (``eco/r13/rtl.patch``, commit
+6b4da83) and adds a directed test for each to the testbench
+(``eco/r13/tb.patch``, commit fa6a914).
+
+- A report cut by a reset ended with the abort word 64'hFFFF_FFFF_FFFF_FFFF,
+  a value that a register read of a signed register such as
+  ``link_delay[p]`` = -1 also returns. The abort word now keeps no bytes
+  (``rpt_tkeep`` = 8'h00), and every word of a complete report keeps all
+  eight.
+- The receiver armed the status 3 report of a packet cut by a core reset at
+  the reset, while the rest of the packet was still being discarded, and the
+  sender sent it at once. Sending cleared the flag, so a second core reset
+  during the discard armed it again and the packet got two reports. The
+  report is now offered only once the discard has taken the packet's
+  ``tlast``.
+- The d_ms table cleared its valid bits only at a core reset, so a slot
+  given to another domain kept the d_ms that the old domain's Follow_Ups had
+  written. A write of register 0x0002 now gives a clear pulse for each slot
+  whose domainNumber or valid bit it changes, and the pulse clears the
+  slot's entries at the four ports one cycle after the write.
+
+``make r13_bench_release12`` plays the release 1.3 bench on the release 1.2
+RTL. The lines of its failing runs are quoted below::
+
+  release 1.2 pairing: FAIL
+  ERROR at 47553.370 ns: slot_reuse path results from the d_ms of domain 7: got 0000000000000008, expected 0000000000000000
+  ERROR at 47597.370 ns: slot_reuse no_path of domain 121: got 0000000000000000, expected 0000000000000004
+  ERROR at 48573.370 ns: slot_reuse path results of domain 121: got 0000000000000010, expected 0000000000000008
+  release 1.2 reset_core: FAIL
+  ERROR at 3725.370 ns: cut report not closed by the abort word: 5 words, header 035a000000000000, last ffffffffffffffff
+  ERROR at 4331.370 ns: minus_one_read: the read cut after its header is not marked as cut: 2 words, header 0242000000000000
+  ERROR at 4331.370 ns: minus_one_read: the complete read of -1 and the read cut after its header are alike
+  ERROR at 5101.370 ns: cut_packet_report: 2 report words before the packet's tlast
+  ERROR at 5301.370 ns: cut_packet_report: unexpected report 1 words, header 3241030000000000
+
+The other nine runs pass on release 1.2, and all eleven pass on release 1.3.
+The input of the first fault has no reset, and its first half passes on
+release 1.2 too, since a complete read is kept there as well. The test fails
+there through its second half, the same read cut after its header, which
+matches the complete one word for word. In ``cut_packet_report`` words 3 to
+6 wait in the host model during the first reset and go back to back once
+``cfg_tready`` rises, so they have no idle cycles between them. No mutant
+that sign-off drew fell in the new RTL lines.
+
+2. Bump plan and mesh
+=====================
+
+The IR check of releases 1.0 to 1.2 was fed from two separate arrays of
+50 um pitch, VDD from (9.08, 25) um and VSS from (34.08, 0) um, which
+together put a bump every 35.4 um and left 7 of each rail's 28 bumps off the
+block. ``scripts/bump_sources.py`` now places one array of 50 um pitch, 7
+columns from x = 19.08 um and 4 rows from y = 11.27 um, with VDD and VSS
+alternating from site to site and only the sites whose 16 um landing lies
+wholly over the die, 14 bumps a rail. Each bump feeds the M9 straps of its
+net that lie wholly under its landing.
+
+Runs 46 to 48 are ``signoff run --only power,ir`` with configurations
+written for the trial in the build folder, with the shared array. Run 46
+judged the final layout of release 1.2, run 47 a first layout of release 1.3
+with the release 1.2 mesh (commit 6b4da83), and run 48 the release 1.3
+layout with straps every 6 um a rail (commit b7af618)::
+
+  run 46   fail drop/VSS: 2.8309 % (at most 2.4), 19.8 mV at clkbuf_leaf_1__030697_ (15.714, 5.94)
+           pass drop/VDD: 2.3804 % (at most 2.4), 16.7 mV at clkbuf_leaf_1__030695_ (165.996, 11.61)
+  run 47   fail drop/VDD: 2.4341 % (at most 2.4), 17 mV at g_port[2].u_frontend.capture_data[49]$_DFF_P_ (166.401, 5.13)
+           fail drop/VSS: 2.9003 % (at most 2.4), 20.3 mV at g_port[0].u_frontend.capture_data[116]$_DFF_P_ (26.001, 4.86)
+  run 48   PASS  ir           2 of 2 items passed, 1395 s
+           note: static, with ideal supplies: VDD at the 170 points of power.sources; VSS at the 170 points of power.sources
+
+The drop maps of ``scripts/ir_map.py`` put the worst drop of run 47 in the
+queue row along the south edge: each queue slice draws 3.1 mW at full load,
+and along that edge a rail has a bump only every 100 um, so the slices
+midway between two bumps of a rail were over the limit on that rail. The
+worst drop per region is listed below (mV).
+
+==============  ==============  ==============
+Region          Run 47 VDD/VSS  Run 48 VDD/VSS
+==============  ==============  ==============
+Queue row       17.04 / 20.30   12.15 / 13.97
+Front ends      11.01 / 12.87   9.64 / 9.61
+Lane macros     12.15 / 11.98   9.58 / 8.99
+Statistics      7.41 / 7.24     4.93 / 5.23
+==============  ==============  ==============
+
+The mesh spreads each bump's current like a sheet of 0.40 p / w ohm per
+square. Straps of 2 um every 6 um a rail in place of 10 um lower it from 2.0
+to 1.2 ohm per square, which the sheet model of specification section 7
+puts at about 4 mV less at the farthest point of a bump's share. Run 48
+dropped 4.9 mV less on VDD and 6.3 mV less on VSS than run 47. The mesh
+carries no signal, and the placement, tree and routing of run 48 met setup
+at +17.8 ps and hold at +6.6 ps in the flow's report, against +11.9 ps and
++7.4 ps in run 47.
+
+3. Sign-off
+===========
+
+Run 49, the whole sign-off of release 1.3 with ``--record``, had not ended
+at this commit.
+
+4. Not run here
+===============
+
+- The release 1.1 ECO layout was not built; it runs at commit f82cbfd.
+- Release 1.2 was not laid out again under the shared array; run 46 gives
+  its drop.
+- The cut-report order of section "Known limits" of the README, a second
+  packet cut while the first packet's report waits behind a held
+  ``rpt_tready``, is not played by any test.
