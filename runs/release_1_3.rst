@@ -62,11 +62,15 @@ alternating from site to site and only the sites whose 16 um landing lies
 wholly over the die, 14 bumps a rail. Each bump feeds the M9 straps of its
 net that lie wholly under its landing.
 
-Runs 46 to 48 are ``signoff run --only power,ir`` with configurations
-written for the trial in the build folder, with the shared array. Run 46
-judged the final layout of release 1.2, run 47 a first layout of release 1.3
-with the release 1.2 mesh (commit 6b4da83), and run 48 the release 1.3
-layout with straps every 6 um a rail (commit b7af618)::
+Runs 46 to 48 are ``signoff run --only power,ir -j 4`` with the shared
+array. Each configuration was written in the build folder for its run: the
+release's own configuration with the feed points that
+``scripts/bump_sources.py`` of commit b7af618 writes for the layout's DEF.
+Run 46 judged the final layout of release 1.2, run 47 a first layout of
+release 1.3 with the release 1.2 mesh (commit 6b4da83), and run 48 the
+release 1.3 layout with straps every 6 um a rail (commit b7af618). The lines
+below are those that sign-off printed, and for run 46 the passing VDD item
+of its ``report.json``::
 
   run 46   fail drop/VSS: 2.8309 % (at most 2.4), 19.8 mV at clkbuf_leaf_1__030697_ (15.714, 5.94)
            pass drop/VDD: 2.3804 % (at most 2.4), 16.7 mV at clkbuf_leaf_1__030695_ (165.996, 11.61)
@@ -74,6 +78,8 @@ layout with straps every 6 um a rail (commit b7af618)::
            fail drop/VSS: 2.9003 % (at most 2.4), 20.3 mV at g_port[0].u_frontend.capture_data[116]$_DFF_P_ (26.001, 4.86)
   run 48   PASS  ir           2 of 2 items passed, 1395 s
            note: static, with ideal supplies: VDD at the 170 points of power.sources; VSS at the 170 points of power.sources
+           pass drop/VDD: 1.7359 % (at most 2.4), 12.2 mV at g_port[2].u_queue.g_slice[0].u_ram.u_macro_13287 (166.023, 7.29)
+           pass drop/VSS: 1.9959 % (at most 2.4), 14 mV at clkbuf_0__030701_ (25.704, 11.34)
 
 The drop maps of ``scripts/ir_map.py`` put the worst drop of run 47 in the
 queue row along the south edge: each queue slice draws 3.1 mW at full load,
@@ -102,8 +108,66 @@ at +17.8 ps and hold at +6.6 ps in the flow's report, against +11.9 ps and
 3. Sign-off
 ===========
 
-Run 49, the whole sign-off of release 1.3 with ``--record``, had not ended
-at this commit.
+Release 1.3 has its own configuration, ``signoff/ptpm_r13.toml`` (name
+``ptpm-r13``), with the locked limits, the release 1.3 copy as its design,
+the reference synthesis of its RTL as its netlist, the feed points of the
+shared array, and a frozen table that holds pins, pin order and outline to
+the final layout of release 1.2.
+
+- Run 49: ``signoff run signoff/ptpm_r13.toml --record -j 6 --out
+  build/signoff/r13_record`` on the build of commit b7af618 with the
+  testbench patch of commit fa6a914, from 00:44:49 to 02:38 (6,330 s). Its
+  29 checks passed, and it wrote the 21 figures of release 1.3 to
+  ``runs/signoff.csv`` under the name ``ptpm-r13``, since a release run
+  compares with recorded figures and refuses to record them itself.
+
+Some lines of run 49 are quoted below::
+
+  PASS  bench        15 of 15 items passed, 263 s
+  PASS  equiv        6 of 6 items passed, 541 s
+  PASS  frozen       3 of 3 items passed, 582 s
+  PASS  lvs          7 of 7 items passed, 923 s
+  PASS  slack        39 of 39 items passed, 1096 s
+  PASS  rtl          7 of 7 items passed, 2071 s
+          note: not a full proof: 44 of 88816 compare points rest on 20000 random cycles
+  PASS  power        4 of 4 items passed, 2219 s
+  PASS  ir           2 of 2 items passed, 3099 s
+  PASS  gatesim      22 of 22 items passed, 3118 s
+  PASS  routing      6 of 6 items passed, 3952 s
+  PASS  drc          3 of 3 items passed, 4452 s
+  PASS  mutants      2 of 2 items passed, 4511 s
+  PASS  exceptions   3 of 3 items passed, 6322 s
+  PASS  clocks       16 of 16 items passed, 6323 s
+  SIGNOFF PASS ptpm-r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The main items of run 49 are listed below beside those of release 1.2 (run
+43).
+
+==========================  ========================  ========================
+Item                        Release 1.2 (run 43)      Release 1.3 (run 49)
+==========================  ========================  ========================
+Setup, SS, functional       +16.6 ps                  +22.1 ps
+Hold, FF, both modes        +7.0 ps                   +6.3 ps
+Frozen                      against release 1.1       pins, pin order, outline
+                                                      unchanged against release
+                                                      1.2
+Port registers, SS          19.9 ps                   25.0 ps about the mean,
+                                                      1,451 registers
+Clock-pin slew, TT          42.4 ps                   41.8 ps
+Power, sign-off's model     146.05 mW                 147.15 mW
+IR drop, VDD / VSS          1.58% / 1.48%, two        1.74% / 2.00%, one
+                            arrays                    shared array
+Cell area                   19,698.5 um2              19,953.2 um2
+Wire length                 1,082,620 um              1,109,816 um
+Coverage, lines / branches  98.5% / 98.5%             98.47% / 98.48%
+Mutants, all / control      30 of 30, 20 of 20        30 of 30, 20 of 20
+==========================  ========================  ========================
+
+The worst hold path at FF runs from a reset register of the queue to a scan
+input of port 1's spare record register, and the worst setup path at SS from
+lane 0's write word to its delay sum. Sign-off's RTL check read the RTL with
+its second reader, as in earlier runs, since the first one wrote an empty
+log.
 
 4. Not run here
 ===============

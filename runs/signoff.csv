@@ -62,3 +62,24 @@ ptpm-r12,setup_slack_ns,0.016587
 ptpm-r12,synth_cells,103285
 ptpm-r12,timed_endpoints,91108
 ptpm-r12,wire_length_um,1.08262e+06
+ptpm-r13,bench_dropped_events,0
+ptpm-r13,bench_event_rate_mps,1350.4
+ptpm-r13,bench_idle_end_ns,4601.3
+ptpm-r13,bench_idle_start_ns,761.4
+ptpm-r13,bench_steady_end_ns,4275.5
+ptpm-r13,bench_steady_start_ns,977.6
+ptpm-r13,bench_traffic_end_ns,4277.4
+ptpm-r13,bench_traffic_start_ns,721.4
+ptpm-r13,cell_area_um2,19953.2
+ptpm-r13,core_area_um2,58051.9
+ptpm-r13,die_area_um2,59160.5
+ptpm-r13,excepted_endpoints,29250
+ptpm-r13,exceptions,17
+ptpm-r13,hold_slack_ns,0.006259
+ptpm-r13,max_delays_ns,0.64
+ptpm-r13,period_ns,0.64
+ptpm-r13,power_mw,147.146
+ptpm-r13,setup_slack_ns,0.022096
+ptpm-r13,synth_cells,103430
+ptpm-r13,timed_endpoints,91120
+ptpm-r13,wire_length_um,1.10982e+06

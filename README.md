@@ -12,7 +12,7 @@ asynchronous clock. The block is one flat level, `ptpm`, on ASAP7 at
 ![Release 1.3 routed layout, registers coloured by unit](runs/layout_r13.png)
 
 **Release 1.3: three port faults mended in the RTL and a new layout under a
-denser mesh for one shared bump array, not yet signed off.** The abort word of a
+denser mesh for one shared bump array, `SIGNOFF PASS` in run 49.** The abort word of a
 report cut by a reset now keeps no bytes (`rpt_tkeep` = 8'h00), so no
 complete report can look like a cut one; a configuration packet cut by a core
 reset gets one status 3 report after its `tlast`; and a register write that
@@ -22,8 +22,10 @@ slot's d_ms at every port. Sign-off's IR check is fed from one bump array of
 all over the die, and meets 2.4% with M8 and M9 straps every 6 um a rail.
 The figures of this page come from the layout of run 48 (layout scripts of
 commit b7af618, RTL and testbench patches of commits 6b4da83 and fa6a914),
-whose whole sign-off (run 49, `signoff run signoff/ptpm_r13.toml
---record`) has not yet ended.
+which run 49 judged whole and recorded (`signoff run signoff/ptpm_r13.toml
+--record -j 6`, 29 checks passed, `SIGNOFF PASS`). A run that records cannot
+take the release bars, so the release run of `make signoff` follows from a
+clean checkout (`runs/release_1_3.rst`).
 
 Releases 1.0 (run 33, commit 6afac47), 1.1 (run 39, commit fc5cb34) and 1.2
 (run 45, commit 8a96bbd) were signed off with the release bars. Their IR
@@ -41,32 +43,32 @@ are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 640 ps | 0 ps | not yet judged (sign-off, functional mode); +17.8 ps in the flow's report | run 48 |
-| Hold at FF | 0 ps | not yet judged (sign-off, both modes); +6.6 ps in the flow's report | run 48 |
-| Router violations | 0 | 0 after repair and after the arrival stage; sign-off's routing check not yet run | run 48 |
-| Frozen release 1.2 layout | pins, pin order, outline unchanged | not yet judged | |
-| Full-load event rate | at least 1,350 M/s | 1,350.4 M/s with planned keys (see below) | bench `workload` |
-| Dropped events at full load | 0 | 0 with planned keys | bench `workload` |
+| Setup at SS, 0.63 V, 100 C, 640 ps | 0 ps | +22.1 ps (sign-off, functional mode); +17.8 ps in the flow's report | run 49, run 48 |
+| Hold at FF | 0 ps | +6.3 ps (sign-off, both modes); +6.6 ps in the flow's report | run 49, run 48 |
+| Router violations | 0 | 0 after repair and after the arrival stage; sign-off's routing and DRC checks pass | runs 48 and 49 |
+| Frozen release 1.2 layout | pins, pin order, outline unchanged | 0 changes to each | run 49 |
+| Full-load event rate | at least 1,350 M/s | 1,350.4 M/s with planned keys (see below) | bench `workload`, run 49 |
+| Dropped events at full load | 0 | 0 with planned keys | bench `workload`, run 49 |
 | Size | about 86,000 placed cells | 103,454 synthesized with the 24 macros, 124,550 routed (two lanes) | run 48 |
 | SRAM macros | 28 planned | 24 (two lanes) | `runs/trial_synthesis.rst` |
 | Starting utilization, outline | 62%, 2:1 | 62.0% at the freeze; core 340.74 x 170.37 um, die 342.90 x 172.53 um | freeze synthesis |
 | SLVT share | at most 32% | 16.2% of routed cells | `scripts/slvt_share.py`, run 48 |
 | Flip-flops behind clock gates | at least 92% | 97.5% (27,640 of 28,342) | `scripts/gating_share.py`, run 48 |
 | Scan chains | 16, none crossing a clock | 15 x 1,844 and 1 x 670 flip-flops; the routed netlist shifts through each | `make r13_scan_shift`, run 48 |
-| Clock-pin slew at TT | at most 60 ps | not yet judged | |
+| Clock-pin slew at TT | at most 60 ps | 41.8 ps worst (sign-off's clocks check) | run 49 |
 | Clock tree slew, every tree pin, both modes | at most 70 ps at each corner | 67.1 ps at SS, 58.9 ps at TT, 56.7 ps at FF | `make r13_clocks`, run 48 |
-| Port registers about the mean arrival | within 32 ps | not yet judged | |
+| Port registers about the mean arrival | within 32 ps | 25.0 ps at SS, 1,451 registers (sign-off) | run 49 |
 | Mean register arrival against release 1.2 | within 5 ps | `clk_core` 301.6 / 229.1 / 189.6 ps, `clk_host` 153.4 / 115.9 / 95.4 ps at SS / TT / FF, at most 1.5 ps from release 1.2 | `make compare_clocks`, run 48 |
 | SRAM enables only on access | none in idle | none in the idle window; every access has a known address | `make sram_enables` |
 | Standard-cell power, idle / partial load | 15% / 35% of full load | 11.2% / 16.7% (6.33 and 9.45 mW against 56.71 mW, TT) | `make r13_power`, run 48 |
-| Power at full load, TT | reported | 108.86 mW in the steady full-load window: 56.71 mW standard cells, 52.14 mW macro Liberty power; 147.15 mW (run 48) in sign-off's IR model, which adds the macros' access power | `make r13_power`, run 48 |
-| Static IR drop at full load | at most 2.4% per rail | 1.74% VDD, 2.00% VSS, fed at 14 bumps a rail of one 50 um array | run 48 |
-| Bench on RTL and gate-level netlists | every run passes | 11 of 11 runs on the RTL; not yet run on the synthesized and routed netlists | sign-off's bench check |
-| Equivalence | proven | routed netlist equal to the reference synthesis register by register, and that to the RTL (`make r13_equiv`); sign-off's equiv and RTL checks not yet run | run 48 |
-| Line and branch coverage | 90% | 98.5% lines, 98.5% branches (sign-off's coverage check on the release 1.3 copy) | |
-| Mutants caught, all / control | 85% / 70% | 30 of 30, 20 of 20 (sign-off's mutants check on the release 1.3 copy) | |
+| Power at full load, TT | reported | 108.86 mW in the steady full-load window: 56.71 mW standard cells, 52.14 mW macro Liberty power; 147.15 mW in sign-off's IR model, which adds the macros' access power | `make r13_power`, run 48; run 49 |
+| Static IR drop at full load | at most 2.4% per rail | 1.74% VDD, 2.00% VSS, fed at 14 bumps a rail of one 50 um array | runs 48 and 49 |
+| Bench on RTL and gate-level netlists | every run passes | 11 of 11 runs on the RTL; 22 of 22 on the synthesized and routed netlists, random and all-ones starts | run 49 |
+| Equivalence | proven | routed netlist equal to the reference synthesis register by register, and that to the RTL (`make r13_equiv`); sign-off's equiv and RTL checks pass, the RTL check with 44 of 88,816 compare points on random runs | run 48, run 49 |
+| Line and branch coverage | 90% | 98.5% lines, 98.5% branches | run 49 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30, 20 of 20 | run 49 |
 | Hand-off views | readable without the sign-off installation, equal to the block's timing | plain SDC; slack per group and port within 2 ps in a fresh timer, models within 3 ps at nine probed ports, 1,668 ports, 0 failures | `make r13_check_views`, run 48 |
-| Sign-off | SIGNOFF PASS | not yet run whole |  |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge; the release bars not yet run | run 49 |
 
 All timing and power figures rest on the SRAMs' typical-only views derated by
 10%, so paths and power through the macros are estimates. The level is flat,
@@ -116,22 +118,25 @@ The releases compare as listed below. Power comes from `make r12_power` and
 `make r13_power` (the workload of each release's copy at TT over the steady
 window, activity of the routed netlist without delays, so glitch power is
 modeled in neither). Sign-off figures come from run 43 (release 1.2) and
-run 48 (release 1.3, power and IR only).
+run 49 (release 1.3).
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
 | Synthesized cells | 103,285 | 103,454 |
 | Routed standard cells; cell area | 122,495; 19,698.5 um2 | 124,550; 19,953.2 um2 |
-| Setup at SS, flow / sign-off | +11.6 ps / +16.6 ps | +17.8 ps / not yet judged |
-| Hold at FF, flow / sign-off | +8.6 ps / +7.0 ps | +6.6 ps / not yet judged |
+| Setup at SS, flow / sign-off | +11.6 ps / +16.6 ps | +17.8 ps / +22.1 ps |
+| Hold at FF, flow / sign-off | +8.6 ps / +7.0 ps | +6.6 ps / +6.3 ps |
 | Standard-cell power, full load / idle / partial, TT | 55.67 / 6.16 / 9.32 mW | 56.71 / 6.33 / 9.45 mW |
 | Power in sign-off's IR model | 146.05 mW | 147.15 mW |
 | Bump plan | two arrays, 28 bumps a rail, 7 of them off the die | one array, 14 bumps a rail, all over the die |
 | M8 and M9 mesh | 2 um every 10 um a rail | 2 um every 6 um a rail |
-| Static IR drop, VDD / VSS, one shared array | 2.38% / 2.83% (run 46) | 1.74% / 2.00% (run 48) |
+| Static IR drop, VDD / VSS, one shared array | 2.38% / 2.83% (run 46) | 1.74% / 2.00% (runs 48 and 49) |
 | SLVT share | 13.3% | 16.2% |
 | Clock tree slew, SS / TT / FF | 64.7 / 51.5 / 47.4 ps | 67.1 / 58.9 / 56.7 ps |
 | Capture-input hold at FF, views check | +8.0 ps | +14.5 ps |
+| Port registers about the mean, SS, sign-off | 19.9 ps | 25.0 ps |
+| Clock-pin slew at TT, sign-off | 42.4 ps | 41.8 ps |
+| Wire length | 1,082,620 um | 1,109,816 um |
 | Views check | one listed arc (slow model, `rpt_tvalid`) | 1,668 ports, 0 failures |
 
 Release 1.3 has no power target of its own. Its standard cells spend
@@ -287,11 +292,14 @@ with only the bumps over the die, and a mesh that meets 2.4% from it; a new
 layout with its own sign-off configuration, frozen against the release 1.2
 pins, pin order and outline; the equivalence proofs, views and their check
 with no failure; the views check of release 1.2 now names its one listed arc
-and fails on any other failure; and the figures of the release 1.3 layout in runs 46 to 48.
+and fails on any other failure; and the whole sign-off of release 1.3 with its figures recorded (run 49):
+setup +22.1 ps at SS, hold +6.3 ps at FF, 147.15 mW in sign-off's IR model
+and 1.74% / 2.00% IR drop.
 
 Open:
 
-- Release 1.3 has not yet been judged by the whole sign-off.
+- Release 1.3 passed the whole sign-off in run 49, which recorded its
+  figures and so ran without the release bars.
 - Release 1.2's standard-cell power at full load, 55.67 mW against its
   target of 52.9 mW, stays open in `signoff/pending` after three kinds of
   lever (run 41); release 1.3 spends 56.71 mW and has no power target.
@@ -304,8 +312,8 @@ Open:
   more than one 50 um array can; under the shared array the release 1.2
   layout fails at 2.83% on VSS (run 46). Those releases were not laid out
   again.
-- Hold at the fast corner is the smallest margin: not yet judged in sign-off
-  for release 1.3. The VSS drop of 2.00% in the queue row is the closest IR
+- Hold at the fast corner is the smallest margin: +6.3 ps in sign-off for
+  release 1.3. The VSS drop of 2.00% in the queue row is the closest IR
   figure to its limit.
 - Glitch power is modeled in no release's figures, since the gate-level
   activity runs have no delays.
