@@ -60,9 +60,10 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 47    1.3 layout, 1.2 mesh      6b4da83     detailed route   +11.9 ps    0           +7.4 ps     none                0           19,933 um2    Release 1.3 sign-off
 48    1.3 layout                b7af618     detailed route   +17.8 ps    0           +6.6 ps     none                0           19,953 um2    Release 1.3 sign-off
 49    1.3 sign-off, recorded    b7af618     sign-off         +22.1 ps    0           +6.3 ps     n/a                 pass        19,953 um2    Release 1.3 sign-off
+50    make signoff, 1.3         1b9d39e     sign-off         +22.1 ps    0           +6.3 ps     n/a                 pass        19,953 um2    Release 1.3 sign-off
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
-Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39, 43 and 45 give sign-off's own timing of the routed
+Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39, 43, 45, 49 and 50 give sign-off's own timing of the routed
 layout; the failing endpoints of run 13 are all scan inputs. Figures marked *
 are the synthesis estimate of the layout with ideal clocks. Run 24 wrote
 ``runs/signoff.csv``, the figures that sign-off's record check compares
@@ -84,7 +85,8 @@ in ``build/r13``. Runs 46 to 48 ran sign-off's power and IR checks alone
 with the one shared bump array, on the release 1.2 layout (run 46) and on
 the release 1.3 layout with the release 1.2 mesh (run 47) and with its own
 (run 48). Run 49 added the figures of release 1.3 under the name
-``ptpm-r13``, from ``signoff run signoff/ptpm_r13.toml --record``.
+``ptpm-r13``, from ``signoff run signoff/ptpm_r13.toml --record``. Run 50 is its release run,
+``SIGNOFF_ARGS=--release make signoff`` from a clean checkout.
 ``layout_r13.png`` shows the routed design of run 48.
 Every figure rests on the typical-only SRAM timing views derated by 10%, so
 paths through the macros are estimates.

@@ -163,6 +163,49 @@ Coverage, lines / branches  98.5% / 98.5%             98.47% / 98.48%
 Mutants, all / control      30 of 30, 20 of 20        30 of 30, 20 of 20
 ==========================  ========================  ========================
 
+- Run 50: ``SIGNOFF_ARGS=--release make signoff`` (with ``SIGNOFF_JOBS=6``)
+  on a clean checkout of commit 1b9d39e with an empty build folder, from
+  02:39:40 to 04:48:19 (7,719 s). It rebuilt the final DEFs of releases 1.0
+  and 1.2 byte for byte (SHA-256 2c3ddc2c... and cd2bc330...), and that of
+  release 1.3 as in the working build (87cd1d74...). Its landing steps ended
+  with 57 passed, 1 open and 0 failed: the views check of release 1.2 is the
+  open one, as listed in ``signoff/pending``. The whole sign-off of release
+  1.3 with the release bars (``report.json`` says ``"release": true``) passed
+  29 checks in 6,592 s and ended in ``SIGNOFF PASS``. Its record check
+  compared 23 figures with those that run 49 recorded, and every figure that
+  both runs give is the same. Its lock check had nothing to compare, because
+  the checkout lies outside the project's own folder, where the locked
+  limits are not found; run 49 compared them (2 of 2 items).
+
+Some lines of run 50 are quoted below::
+
+  PASS  slack        39 of 39 items passed, 1061 s
+  PASS  rtl          7 of 7 items passed, 2822 s
+  PASS  ir           2 of 2 items passed, 3301 s
+  PASS  drc          3 of 3 items passed, 4012 s
+  PASS  exceptions   3 of 3 items passed, 6580 s
+  PASS  clocks       16 of 16 items passed, 6582 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ptpm-r13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+  checks: 57 passed, 1 open, 0 failed
+
+The views check of release 1.2 in run 50 printed the lines below. Its
+self-test rejected each of its five bad views, and the check failed on the
+listed arc alone, so the step counted as open::
+
+  check_views_selftest other_arc: rejected
+  check_views_selftest passes: rejected
+  check_views_selftest moved: rejected
+  check_views_selftest missing_view: rejected
+  check_views_selftest unread_report: rejected
+  check_views_selftest: PASS
+  LISTED ptpm_slow.lib: rpt_tvalid late clock-to-out 346.47 ps against the block's 349.80 ps
+  1668 ports, 0 failures, 1 listed
+  --- r12_views: OPEN, listed miss: listed arc slow rpt_tvalid late 346.47 349.80 and nothing else: ...
+
+The views check of release 1.3 passed with 1,668 ports and no failure.
+
 The worst hold path at FF runs from a reset register of the queue to a scan
 input of port 1's spare record register, and the worst setup path at SS from
 lane 0's write word to its delay sum. Sign-off's RTL check read the RTL with
@@ -171,6 +214,9 @@ log.
 
 4. Not run here
 ===============
+
+- Run 49 ran without the release bars, which a recording run cannot take;
+  run 50 ran with them and recorded nothing.
 
 - The release 1.1 ECO layout was not built; it runs at commit f82cbfd.
 - Release 1.2 was not laid out again under the shared array; run 46 gives

@@ -12,7 +12,8 @@ asynchronous clock. The block is one flat level, `ptpm`, on ASAP7 at
 ![Release 1.3 routed layout, registers coloured by unit](runs/layout_r13.png)
 
 **Release 1.3: three port faults mended in the RTL and a new layout under a
-denser mesh for one shared bump array, `SIGNOFF PASS` in run 49.** The abort word of a
+denser mesh for one shared bump array, `SIGNOFF PASS` with the release bars
+in run 50 at commit 1b9d39e.** The abort word of a
 report cut by a reset now keeps no bytes (`rpt_tkeep` = 8'h00), so no
 complete report can look like a cut one; a configuration packet cut by a core
 reset gets one status 3 report after its `tlast`; and a register write that
@@ -23,9 +24,13 @@ all over the die, and meets 2.4% with M8 and M9 straps every 6 um a rail.
 The figures of this page come from the layout of run 48 (layout scripts of
 commit b7af618, RTL and testbench patches of commits 6b4da83 and fa6a914),
 which run 49 judged whole and recorded (`signoff run signoff/ptpm_r13.toml
---record -j 6`, 29 checks passed, `SIGNOFF PASS`). A run that records cannot
-take the release bars, so the release run of `make signoff` follows from a
-clean checkout (`runs/release_1_3.rst`).
+--record -j 6`, 29 checks passed). Run 50 is `SIGNOFF_ARGS=--release make
+signoff` from a clean checkout of commit 1b9d39e with an empty build folder
+(7,719 s): it rebuilt the release 1.0 and 1.2 DEFs byte for byte and the
+release 1.3 DEF as in the working build, its landing steps ended with 57
+passed, 1 open as listed and 0 failed, and the whole sign-off of release 1.3
+passed 29 checks with the release bars, its record check comparing the
+figures of run 49 (`runs/release_1_3.rst`).
 
 Releases 1.0 (run 33, commit 6afac47), 1.1 (run 39, commit fc5cb34) and 1.2
 (run 45, commit 8a96bbd) were signed off with the release bars. Their IR
@@ -68,7 +73,7 @@ are listed below.
 | Line and branch coverage | 90% | 98.5% lines, 98.5% branches | run 49 |
 | Mutants caught, all / control | 85% / 70% | 30 of 30, 20 of 20 | run 49 |
 | Hand-off views | readable without the sign-off installation, equal to the block's timing | plain SDC; slack per group and port within 2 ps in a fresh timer, models within 3 ps at nine probed ports, 1,668 ports, 0 failures | `make r13_check_views`, run 48 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge; the release bars not yet run | run 49 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, 5 have nothing to judge (the lock check only in the clean checkout, which lies outside the project's folder; run 49 passed it) | run 50, run 49 |
 
 All timing and power figures rest on the SRAMs' typical-only views derated by
 10%, so paths and power through the macros are estimates. The level is flat,
@@ -294,12 +299,11 @@ pins, pin order and outline; the equivalence proofs, views and their check
 with no failure; the views check of release 1.2 now names its one listed arc
 and fails on any other failure; and the whole sign-off of release 1.3 with its figures recorded (run 49):
 setup +22.1 ps at SS, hold +6.3 ps at FF, 147.15 mW in sign-off's IR model
-and 1.74% / 2.00% IR drop.
+and 1.74% / 2.00% IR drop, and the release run of `make signoff` with the
+release bars, `SIGNOFF PASS` in run 50 at commit 1b9d39e.
 
 Open:
 
-- Release 1.3 passed the whole sign-off in run 49, which recorded its
-  figures and so ran without the release bars.
 - Release 1.2's standard-cell power at full load, 55.67 mW against its
   target of 52.9 mW, stays open in `signoff/pending` after three kinds of
   lever (run 41); release 1.3 spends 56.71 mW and has no power target.
