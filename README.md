@@ -276,7 +276,10 @@ places against release 1.2 with their self-tests. A step listed in
 with 3, which it gives when the listed item alone fails; any other failure of
 a listed step fails. The release 1.1 ECO layout and its checks are not run
 (see "Earlier releases"), and neither are the release 1.1 sign-off subset
-and the release 1.2 power targets against release 1.1. 
+and the release 1.2 power targets against release 1.1. A run of
+`.ci/run` from a fresh clone of commit 1b9d39e with an empty HOME ended with
+56 passed, 1 open and 0 failed in 74 minutes on 15 cores, at a lower
+priority beside the release run of run 50 for its first hour.
 `make model` runs the Murphi models outside CI (about four minutes).
 
 `make signoff` runs the same steps from a clean checkout and, once the
