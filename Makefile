@@ -301,3 +301,4 @@ include flow/r12.mk
 include flow/breakdown.mk
 include flow/checks12.mk
 include flow/r13.mk
+include flow/r14.mk
