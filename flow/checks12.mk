@@ -4,8 +4,8 @@
 # ==============================================================================
 
 CLOCKS_REFERENCE ?= build/r12
-CLOCKS_LAYOUT    ?= build/r13
-CLOCKS_NAMES     ?= 1.2,1.3
+CLOCKS_LAYOUT    ?= build/r14
+CLOCKS_NAMES     ?= 1.2,1.4
 CLOCKS_CASES     := tests/cases/compare_clocks
 CHECKS12         := build/checks12
 

@@ -12,10 +12,10 @@ R14_SOURCE  := $(R14_BUILD)/src
 R14_SYNTH   := $(R14_BUILD)/synth
 R14_PATCHES := $(sort $(wildcard eco/r14/*.patch))
 R14_FLOW    ?= flow/r14
-R14_FILES   := $(R12_FLOW)/setup.tcl tools/tools.mk tools/hooks_r12.tcl
+R14_FILES   := $(R12_FLOW)/setup.tcl tools/tools.mk tools/hooks_r12.tcl tools/hooks_r14.tcl
 R14_HOLD     = -o $(R14_BUILD)/final.def -o $(R14_BUILD)/13_final.odb -o $(R14_BUILD)/final.v
 
-r14_script = $(if $(wildcard $(R14_FLOW)/$(1).tcl),$(R14_FLOW),$(call r13_script,$(1)))
+r14_script = $(if $(wildcard $(R14_FLOW)/$(1).tcl),$(R14_FLOW)/$(1).tcl,$(call r13_script,$(1)))
 
 .PHONY: r14 r14_source r14_synth r14_netlist r14_place r14_cts r14_route r14_gds \
         r14_equiv r14_scan_shift r14_power r14_clocks r14_views r14_check_views r14_function

@@ -7,12 +7,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # With --whole the command's subset run of the configuration judged whole
-# gives way to its whole run, at the end. Release 1.3 is judged by default.
+# gives way to its whole run, at the end. Release 1.4 is judged by default.
 whole=0
 if [ "${1:-}" = "--whole" ]; then
   whole=1
 fi
-whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_r13.toml}
+whole_config=${SIGNOFF_CONFIG:-signoff/ptpm_r14.toml}
 
 passed=0
 failed=0
@@ -60,18 +60,19 @@ step model_self_test python3 model/test_model.py
 step cases_current   scripts/cases_current.sh
 
 # Flow at full size, through routing and the GDS: release 1.0, the release 1.2
-# layout that release 1.3 keeps the abstract of, and release 1.3 on its
-# patched copy. The release 1.1 copy gives release 1.3 its sources, and its
-# model and cases are checked there; its ECO layout is not built.
+# layout that release 1.4 keeps the abstract of, and release 1.4 on its
+# patched copy. The release 1.1 and 1.3 copies give release 1.4 its sources,
+# and the model and cases of the release 1.1 copy are checked there; the
+# release 1.1 ECO layout and the release 1.3 layout are not built.
 step flow            make "${FLOW_TARGET:-gds}"
 step eco_function    make eco_function ECO_CHECKS=
 step r12_layout      make r12
-r13_checks=lock,design,bench,coverage,mutants
-if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_r13.toml ]; then
-  r13_checks=
+r14_checks=lock,design,bench,coverage,mutants
+if [ "$whole" -eq 1 ] && [ "$whole_config" = signoff/ptpm_r14.toml ]; then
+  r14_checks=
 fi
-step r13_function    make r13_function R13_CHECKS="$r13_checks"
-step r13_layout      make r13
+step r14_function    make r14_function R14_CHECKS="$r14_checks"
+step r14_layout      make r14
 
 # Releases 1.0 and 1.2 as their release runs built them
 step release_defs          make release_defs
@@ -115,7 +116,8 @@ step slvt_share      python3 scripts/slvt_share.py build/ptpm/reports/13_final_s
 step signoff_early   signoff run signoff/ptpm.toml --early build/ptpm/9_detail_place.def \
   --out build/signoff/ci_early -j 8
 
-# Release 1.2 proof, layout checks and clock arrival against release 1.1
+# Release 1.2 proof, layout checks and its targets of specification section
+# 14.3
 step r12_equiv        make r12_equiv
 step r12_floorplan    python3 scripts/check_floorplan.py --above-only build/r12/9_detail_place.def
 step r12_routed_chains python3 scripts/check_floorplan.py --above-only --chains \
@@ -128,28 +130,34 @@ step r12_clock_slew   make r12_clocks
 step r12_views        bash -c 'rm -f build/r12/views_check/exit_code; make r12_check_views THREADS=4 -j 4 \
   || { grep -qx 3 build/r12/views_check/exit_code 2>/dev/null && exit 3; exit 1; }'
 step r12_slvt_share   python3 scripts/slvt_share.py build/r12/reports/13_final_summary.txt
+step r12_power        make r12_power THREADS=4
+step r12_targets      python3 scripts/release_targets.py --release 1.2 build/r12
 
-# Release 1.3 proof, function at the four states, layout checks, power, views
-# and clock arrival and macro places against release 1.2
-step r13_equiv        make r13_equiv
-step r13_four_state   make r13_four_state
-step r13_floorplan    python3 scripts/check_floorplan.py --above-only build/r13/9_detail_place.def
-step r13_routed_chains python3 scripts/check_floorplan.py --above-only --chains \
-  --report build/r13/reports/scan_chains.txt build/r13/final.def
-step r13_scan_shift   make r13_scan_shift
-step r13_placed_slack python3 scripts/check_slack.py --stage placed --checks setup build/r13/reports/9_detail_place_summary.txt
-step r13_cts_slack    python3 scripts/check_slack.py --stage cts build/r13/reports/10_cts_summary.txt
-step r13_routed_slack python3 scripts/check_slack.py --stage routed build/r13/reports/13_final_summary.txt
-step r13_router_drc   python3 scripts/check_route.py build/r13/reports/12_eco.txt
-step r13_arrival_drc  python3 scripts/check_route.py build/r13/reports/12_arrival.txt
-step r13_clock_slew   make r13_clocks
-step r13_bump_sources python3 scripts/bump_sources.py build/r13/final.def --check signoff/ptpm_r13.toml
-step r13_views        make r13_check_views THREADS=4 -j 4
-step r13_power_ratios make r13_power THREADS=4
-step r13_gating_share python3 scripts/gating_share.py build/r13/1_synth.v
-step r13_slvt_share   python3 scripts/slvt_share.py build/r13/reports/13_final_summary.txt
-step r13_early        signoff run signoff/ptpm_r13.toml --early build/r13/9_detail_place.def \
-  --out build/signoff/r13_early -j 8
+# Release 1.4 proof, function at the four states, layout checks, power, views,
+# its targets of specification section 14.3 with the clock arrival against
+# release 1.1, and its clock arrival and macro places against release 1.2
+step r14_equiv        make r14_equiv
+step r14_four_state   make r14_four_state
+step r14_floorplan    python3 scripts/check_floorplan.py --above-only build/r14/9_detail_place.def
+step r14_routed_chains python3 scripts/check_floorplan.py --above-only --chains \
+  --report build/r14/reports/scan_chains.txt build/r14/final.def
+step r14_scan_shift   make r14_scan_shift
+step r14_placed_slack python3 scripts/check_slack.py --stage placed --checks setup build/r14/reports/9_detail_place_summary.txt
+step r14_cts_slack    python3 scripts/check_slack.py --stage cts build/r14/reports/10_cts_summary.txt
+step r14_routed_slack python3 scripts/check_slack.py --stage routed build/r14/reports/13_final_summary.txt
+step r14_router_drc   python3 scripts/check_route.py build/r14/reports/12_eco.txt
+step r14_arrival_drc  python3 scripts/check_route.py build/r14/reports/12_arrival.txt
+step r14_clock_slew   make r14_clocks
+step r14_bump_sources python3 scripts/bump_sources.py build/r14/final.def --check signoff/ptpm_r14.toml
+step r14_views        make r14_check_views THREADS=4 -j 4
+step r14_power_ratios make r14_power THREADS=4
+step r14_targets      python3 scripts/release_targets.py --release 1.4 build/r14
+step release_targets_selftest make release_targets_selftest
+step r14_arrival      make r14_arrival
+step r14_gating_share python3 scripts/gating_share.py build/r14/1_synth.v
+step r14_slvt_share   python3 scripts/slvt_share.py build/r14/reports/13_final_summary.txt
+step r14_early        signoff run signoff/ptpm_r14.toml --early build/r14/9_detail_place.def \
+  --out build/signoff/r14_early -j 8
 step compare_clocks_selftest make compare_clocks_selftest
 step compare_clocks   make compare_clocks
 step compare_macros_selftest make compare_macros_selftest

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # release_targets.py
-# Release 1.2 figures against release 1.1 and its targets
+# A release's figures against the targets of specification section 14.3
 # ==============================================================================
 
 import argparse
@@ -13,7 +13,17 @@ from power_ratios import ReportError, read_report  # noqa: E402
 
 RUNS = ("workload", "idle", "partial_load")
 
-# Specification, section 13
+# Specification, section 14.3: the figures of release 1.1 that its targets
+# name, with its full-load power as the release 1.1 run record gives it
+# (58.73 mW). Without a measured reference, the section's bound of 52.9 mW
+# stands for the 10% under release 1.1.
+RELEASE_11 = {
+    "workload":      58.73,
+    "idle":          7.18,
+    "partial_load":  10.43,
+    "cells":         123372,
+    "cell_area_um2": 19918.9,
+}
 FULL_LOAD_SHARE = 0.90
 FULL_LOAD_MW    = 52.9
 IDLE_SHARE      = 0.15
@@ -50,23 +60,31 @@ def summary(folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reference", help="release 1.1 layout folder")
-    parser.add_argument("layout", help="release 1.2 layout folder")
+    parser.add_argument("layout", help="layout folder of the release judged")
+    parser.add_argument("--release", required=True, help="release judged, as in its pending rows (1.2, 1.4)")
+    parser.add_argument("--reference", help="release 1.1 layout folder measured again in the same build; "
+                                            "without it the release 1.1 figures of section 14.3 stand")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
     try:
-        before = {run: cell_power(args.reference, run) for run in RUNS}
-        after  = {run: cell_power(args.layout, run) for run in RUNS}
-        old    = summary(args.reference)
-        new    = summary(args.layout)
+        after = {run: cell_power(args.layout, run) for run in RUNS}
+        new   = summary(args.layout)
+        if args.reference:
+            before = {run: cell_power(args.reference, run) for run in RUNS}
+            old    = summary(args.reference)
+        else:
+            before = {run: RELEASE_11[run] for run in RUNS}
+            old    = {"setup_wns_ps": float("nan"), "hold_wns_ps": float("nan"),
+                      "cells": RELEASE_11["cells"], "cell_area_um2": RELEASE_11["cell_area_um2"]}
     except ReportError as error:
         print(f"FAIL {error}")
         return 1
 
     full = after["workload"]
     rows = [
-        ("full_load_mw", before["workload"], full, min(FULL_LOAD_MW, FULL_LOAD_SHARE * before["workload"]), "max"),
+        ("full_load_mw", before["workload"], full,
+         min(FULL_LOAD_MW, FULL_LOAD_SHARE * before["workload"]) if args.reference else FULL_LOAD_MW, "max"),
         ("idle_mw", before["idle"], after["idle"], before["idle"], "max"),
         ("partial_load_mw", before["partial_load"], after["partial_load"], before["partial_load"], "max"),
         ("idle_share", before["idle"] / before["workload"], after["idle"] / full, IDLE_SHARE, "max"),
@@ -79,7 +97,7 @@ def main():
     ]
 
     try:
-        pending = read_pending(args.pending)
+        pending = read_pending(args.pending, args.release)
     except ReportError as error:
         print(f"FAIL {error}")
         return 1
@@ -90,7 +108,9 @@ def main():
 
     failed = 0
     opened = 0
-    print(f"{'figure':<20} {'1.1':>10} {'1.2':>10} {'bound':>14}  verdict")
+    source = "measured again" if args.reference else "section 14.3"
+    print(f"release {args.release} against the targets of specification section 14.3, release 1.1 {source}")
+    print(f"{'figure':<20} {'1.1':>10} {args.release:>10} {'bound':>14}  verdict")
     for name, reference, value, bound, kind in rows:
         met = value <= bound if kind == "max" else value >= bound
         if met and name in pending:
@@ -103,20 +123,22 @@ def main():
         print(f"{name:<20} {reference:>10.6g} {value:>10.6g} {shown:>14}  {verdict}")
         if verdict == "OPEN":
             print(f"{'':<20} open: {pending[name]}")
-    print(f"release targets: {len(rows) - failed - opened} of {len(rows)} met, {opened} open, {failed} failed")
+    print(f"release {args.release} targets: {len(rows) - failed - opened} of {len(rows)} met, "
+          f"{opened} open, {failed} failed")
     return 1 if failed else 0
 
 
-# Open items of the release stand in the sign-off pending list under the
-# release's own name, a row each: release-1.2:FIGURE and the reason
-def read_pending(path):
+# Open items of a release stand in the sign-off pending list under the
+# release's own name, a row each: release-N:FIGURE and the reason
+def read_pending(path, release):
     rows = {}
+    prefix = f"release-{release}:"
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise ReportError(str(error))
     for number, line in enumerate(lines, 1):
-        if not line.strip() or not line.startswith("release-1.2:"):
+        if not line.strip() or not line.startswith(prefix):
             continue
         words = line.split(None, 1)
         if len(words) != 2:
