@@ -108,8 +108,9 @@ def main():
 
     failed = 0
     opened = 0
-    source = "measured again" if args.reference else "section 14.3"
-    print(f"release {args.release} against the targets of specification section 14.3, release 1.1 {source}")
+    source = "measured again in this build" if args.reference else "as section 14.3 gives them"
+    print(f"release {args.release} against the targets of specification section 14.3, "
+          f"with the release 1.1 figures {source}")
     print(f"{'figure':<20} {'1.1':>10} {args.release:>10} {'bound':>14}  verdict")
     for name, reference, value, bound, kind in rows:
         met = value <= bound if kind == "max" else value >= bound
@@ -120,7 +121,8 @@ def main():
         failed += verdict == "FAIL"
         opened += verdict == "OPEN"
         shown = f"{kind} {bound:.6g}"
-        print(f"{name:<20} {reference:>10.6g} {value:>10.6g} {shown:>14}  {verdict}")
+        given = f"{reference:.6g}" if reference == reference else "-"
+        print(f"{name:<20} {given:>10} {value:>10.6g} {shown:>14}  {verdict}")
         if verdict == "OPEN":
             print(f"{'':<20} open: {pending[name]}")
     print(f"release {args.release} targets: {len(rows) - failed - opened} of {len(rows)} met, "
