@@ -360,6 +360,9 @@ def added_kind(name, master, stage):
         return "clock_buffer"
     if re.fullmatch(r"clk_(core|host)_arrival_\d+", name):
         return "clock_delay"
+    if re.fullmatch(r"sram_clock_buffer_\d+", name):
+        # The release 1.4 repair stage's buffer before far SRAM clock gates
+        return "clock_buffer"
     if re.fullmatch(r"scan_(in|out)_buffer_\d+", name):
         return "scan_buffer"
     if re.fullmatch(r"scan_hop_buffer_\d+", name):
