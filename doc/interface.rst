@@ -78,7 +78,9 @@ most significant byte.
 Both streams follow AXI4-Stream on ``clk_host``. A word moves in a cycle with
 ``tvalid`` and ``tready`` both high, and a sender holds its word until then.
 ``cfg_tready`` is low while either reset is asserted as seen in the host
-domain, while the core is not ready and while the configuration FIFO is full.
+domain, while the core is not ready, while the configuration FIFO is full,
+and from the ``tlast`` word of a packet cut by a core reset until that
+packet's status 3 report is offered on the report stream.
 No report word starts while either domain is in reset. Every configuration word
 must have ``cfg_tkeep`` = 8'hFF.
 
@@ -307,10 +309,9 @@ Sample and a full merge buffer                  The accumulators count it. The h
 Configuration packet and a core reset           The host side discards the rest of the packet through ``tlast``. Once the
                                                 ``tlast`` word is taken and the core is ready, it sends one status 3 report,
                                                 however many core resets come during the discard. Nothing of the packet
-                                                executes. The block holds one such report at a time. A later packet cut
-                                                while that report still waits to be sent, for example behind a held
-                                                ``rpt_tready``, gets no report of its own, and the one report carries the
-                                                first packet's opcode and tag.
+                                                executes. ``cfg_tready`` stays low from the ``tlast`` word until that report
+                                                is offered, so a report held behind a low ``rpt_tready`` holds the next
+                                                packet too, and every cut packet gets its own report in packet order.
 Configuration packet and a host reset           The parser returns to the start of a packet. Words after the reset start a new
                                                 packet.
 Report packet and a core reset                  A report that had begun ends with the abort word after the reset. A report not

@@ -580,9 +580,10 @@ After ``rst_core_n`` rises, the core is ready within 260 ``clk_core`` cycles:
 two for the synchronizer, one for the unit reset register, 256 for the sweeps
 and one for the ready register. Core ready is the registered AND of every
 ``init_busy`` low. ``cfg_tready`` rises once core ready has passed its two-flop
-synchronizer into the host domain. After ``rst_host_n`` alone the core stays
-ready and ``cfg_tready`` rises within five ``clk_host`` cycles of the
-release.
+synchronizer into the host domain and no status 3 report of a cut packet
+waits to be offered (Spoonbill-PTPM interface, section 4.1). After
+``rst_host_n`` alone the core stays ready and ``cfg_tready`` rises within
+five ``clk_host`` cycles of the release.
 
 4.3 Modes
 ---------
@@ -1446,8 +1447,8 @@ of the tree stay in SLVT, whose delay changes least between corners.
 14.3 Targets
 ------------
 
-The targets of release 1.2 are listed below. Power is measured as for release
-1.1: the patched workload, the steady window, the typical corner and the
+The targets of release 1.2, which release 1.4 takes as well (section 16.3),
+are listed below. Power is measured as for release 1.1: the patched workload, the steady window, the typical corner and the
 activity of a gate-level run of the routed netlist, with release 1.1 measured
 again in the same build. Glitch power is not modeled, in either release.
 
@@ -1532,7 +1533,78 @@ Release 1.3 has a sign-off configuration of its own (``ptpm-r13``) with the
 locked limits, the release 1.3 copy as its design and the reference synthesis
 of its RTL as its netlist. Its frozen table holds pins, pin order and outline
 to the final layout of release 1.2, and its IR check takes the feed points of
-the shared array. ``make signoff`` builds releases 1.0, 1.2 and 1.3 and
-judges release 1.3. The release 1.1 ECO stages are no longer built there,
-since no later layout starts from them.
+the shared array. Release 1.3 passed with the release bars at commit
+1b9d39e (run record "Release 1.3 sign-off", run 50). ``make r13`` still
+builds its layout, outside ``make check`` and ``make signoff``.
+
+16. Release 1.4
+===============
+
+16.1 Scope
+----------
+
+Release 1.4 gives every configuration packet cut by a core reset a status 3
+report of its own, in packet order, also while an earlier report waits behind
+a low ``rpt_tready`` (interface sections 4.1, 4.2 and 7), and is laid out
+again. No feature is added. The frozen RTL, testbench and cases and the
+patches of releases 1.1 and 1.3 stay as they are. The release 1.4 patches of
+RTL and testbench lie in ``eco/r14``, and ``make r14_source`` applies them to
+a copy of the release 1.3 sources.
+
+The RTL change is listed below.
+
+================================  =============================================================
+Module                            Change
+================================  =============================================================
+``ptpm_host_receiver``            ``cfg_tready`` is low from the ``tlast`` word of a packet cut
+                                  by a core reset until the sender takes that packet's status 3
+                                  report, so the one cut report that the receiver holds is
+                                  never needed twice
+================================  =============================================================
+
+With the report stream free, the sender takes the report in the first cycle
+of core ready, the cycle in which ``cfg_tready`` would rise in any case.
+
+16.2 Layout
+-----------
+
+Release 1.4 is a new layout of the reference synthesis of its RTL, in
+``build/r14``, by the stage scripts of release 1.3 (those of release 1.2 with
+the grid of ``flow/r13/grid.tcl``) and two of its own in ``flow/r14``. After
+global routing, setup is repaired on the cells of failing paths alone. On
+the routed design, the SRAM clock gates of a tree net on which one of them
+sees more than 60 ps of clock slew at SS go behind a buffer of their own at
+their centre, before the repair on extracted wires; the tree limit of 70 ps
+at every corner and the 60 ps at the clock pins at TT of section 8 then hold.
+Pins, pin order, outline, macro places, the mesh and the target arrival of
+the clock trees are those of release 1.3.
+
+16.3 Targets
+------------
+
+Release 1.4 is the delivered release and has the targets of section 14.3,
+with the release 1.1 figures that the section names: at most 52.9 mW of
+standard-cell power at full load, no more than 7.18 mW idle and 10.43 mW at
+partial load, at most 15% and 35% of full load, setup of +10 ps at SS and
+hold of +5 ps at FF, no more than 123,372 routed standard cells and
+19,918.9 um2 of cell area, the mean register arrival of release 1.1 within
+5 ps at each corner, and a static IR drop of at most 2.4% per rail. Power is
+measured as for release 1.2, on the release 1.4 workload of its copy.
+``scripts/release_targets.py --release 1.4 build/r14`` judges the power,
+slack, cell and area figures of the layout's own reports against these
+bounds, ``make r14_arrival`` the arrival against the final clock report of
+release 1.1, and sign-off the IR drop. A target that the layout misses
+stands in the pending list as ``release-1.4:FIGURE`` with its figure and
+its cause, and the check counts it open only while that row stands.
+
+16.4 Sign-off of release 1.4
+----------------------------
+
+Release 1.4 has a sign-off configuration of its own (``ptpm-r14``) with the
+locked limits, the release 1.4 copy as its design and the reference synthesis
+of its RTL as its netlist. Its frozen table holds pins, pin order and outline
+to the final layout of release 1.2, and its IR check takes the feed points of
+the shared array. ``make signoff`` builds releases 1.0, 1.2 and 1.4 and
+judges release 1.4. Neither the release 1.1 ECO stages nor the release 1.3
+layout are built there, since no later layout starts from them.
 
