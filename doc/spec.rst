@@ -1562,8 +1562,8 @@ Module                            Change
                                   never needed twice
 ================================  =============================================================
 
-With the report stream free, the sender takes the report in the first cycle
-of core ready, the cycle in which ``cfg_tready`` would rise in any case.
+With the report stream free, the sender takes the report in the cycle after
+the ``tlast`` word, and ``cfg_tready`` is low for that one ``clk_host`` cycle.
 
 16.2 Layout
 -----------

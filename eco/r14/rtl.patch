@@ -12,9 +12,9 @@
  
    // reset_asserted comes straight from the synchronizers, whose outputs fall
    // as soon as a reset pin does, so ready drops at the first host edge after.
-+  // A cut packet's report waits here alone, so the next packet waits from the
-+  // cut packet's tlast until the sender takes the report; with the report bus
-+  // free that is the first cycle of core ready, and ready rises then as ever.
++  // A cut packet's report waits here alone, so ready is low from the cut
++  // packet's tlast until the sender takes the report; with the report bus free
++  // it is taken in the cycle after tlast, and ready is low for that one cycle.
 +  assign cut_waits = cut_armed & ~cut_sent & (~discard | (accept & cfg_tlast));
 +
    always_ff @(posedge clk) begin
