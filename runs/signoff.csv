@@ -83,3 +83,24 @@ ptpm-r13,setup_slack_ns,0.022096
 ptpm-r13,synth_cells,103430
 ptpm-r13,timed_endpoints,91120
 ptpm-r13,wire_length_um,1.10982e+06
+ptpm-r14,bench_dropped_events,0
+ptpm-r14,bench_event_rate_mps,1350.4
+ptpm-r14,bench_idle_end_ns,4601.3
+ptpm-r14,bench_idle_start_ns,761.4
+ptpm-r14,bench_steady_end_ns,4275.5
+ptpm-r14,bench_steady_start_ns,977.6
+ptpm-r14,bench_traffic_end_ns,4277.4
+ptpm-r14,bench_traffic_start_ns,721.4
+ptpm-r14,cell_area_um2,19682.3
+ptpm-r14,core_area_um2,58051.9
+ptpm-r14,die_area_um2,59160.5
+ptpm-r14,excepted_endpoints,29250
+ptpm-r14,exceptions,17
+ptpm-r14,hold_slack_ns,0.006472
+ptpm-r14,max_delays_ns,0.64
+ptpm-r14,period_ns,0.64
+ptpm-r14,power_mw,145.597
+ptpm-r14,setup_slack_ns,0.016857
+ptpm-r14,synth_cells,102398
+ptpm-r14,timed_endpoints,91120
+ptpm-r14,wire_length_um,1.10324e+06
