@@ -286,3 +286,12 @@ above. For PR-2, ``make release_defs`` now holds the final DEFs of releases
 1.0 and 1.2, since the release 1.1 ECO layout is no longer built; its self-test
 still rejects a changed copy.
 
+
+Release 1.4 changes no part of the architecture either. Its layout runs the
+stage scripts of release 1.3 with a setup repair of failing paths alone after
+global routing, so the checks named for PR-1, PR-3 and PR-5 run on it: its
+clock arrival stays within 4.2 ps of release 1.2 and within 3.0 ps of
+release 1.1 (``make compare_clocks``, ``make r14_arrival``), its routed
+netlist shifts through its 16 chains, and its floorplan check is bounded from
+above. For PR-2, ``make release_defs`` holds the final DEFs of releases 1.0
+and 1.2; the release 1.3 layout is no longer built there.

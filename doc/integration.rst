@@ -13,7 +13,9 @@ reaches the host through two 64-bit AXI4-Stream interfaces. Function, ports
 and registers are given in the Spoonbill-PTPM specification and the
 Spoonbill-PTPM interface.
 
-Two releases share these notes. Release 1.1 (run 39) is release 1.0 with the
+Sections 1 to 9 hold for releases 1.0 and 1.1, and sections 10 to 12 give
+what releases 1.2 to 1.4 change, where a later section stands for the
+delivered release 1.4. Release 1.1 (run 39) is release 1.0 with the
 lane set fold of the specification, section 13, added as 44 cells to the
 routed release 1.0 database. Its pins, pin order, outline, clock tree,
 placement of every release 1.0 cell, grid and bumps are those of release 1.0,
@@ -229,7 +231,9 @@ minimum length of each reset and what follows its release are listed below
 Reset             Minimum length                      After release
 ================  ==================================  ==================================================
 ``rst_core_n``    16 clk_core and 8 clk_host cycles   core ready within 260 clk_core cycles, then
-                  (16 ns at the nominal clocks)       ``cfg_tready`` rises
+                  (16 ns at the nominal clocks)       ``cfg_tready`` rises, unless the status 3
+                                                      report of a cut packet still waits to be
+                                                      offered (section 12.1)
 ``rst_host_n``    16 clk_core and 8 clk_host cycles   ``cfg_tready`` rises within five clk_host cycles
 ================  ==================================  ==================================================
 
@@ -358,21 +362,23 @@ full-load total that the grid carries is therefore about 149 mW.
 
 The static IR drop inside the block is held to 3% per rail at 1.25 times
 full-load power, which sign-off checks as 2.4% at full-load power. The drop
-of release 1.3 from the bumps of section 7.1 at full load with the macro model
-of section 7.2 is listed below, from sign-off's IR check in run 48
-(section 9).
+of release 1.4 from the bumps of section 7.1 at full load with the macro model
+of section 7.2 is listed below, from sign-off's IR check in run 57
+(section 12).
 
 ======  ==========  ==========  ======  ======  =========================================
 Rail    Power       Worst drop  Drop    Limit   Worst place (um)
 ======  ==========  ==========  ======  ======  =========================================
-VDD     147 mW      12.2 mV     1.74%   2.4%    (166.0, 7.3), queue slice 0 of port 2
-VSS     147 mW      14.0 mV     2.00%   2.4%    (25.7, 11.3), a clock buffer in the queue
-                                                row of port 0
+VDD     145.6 mW    12.9 mV     1.85%   2.4%    (176.7, 5.1), root buffer of the capture
+                                                clock gate of port 2
+VSS     145.6 mW    12.6 mV     1.80%   2.4%    (25.7, 10.8), root buffer of the capture
+                                                clock gate of port 0
 ======  ==========  ==========  ======  ======  =========================================
 
-Both rails pass, at 170 feed points each. The worst drop lies in the queue
-row along the south edge, where each rail has a bump every 100 um. Package
-and bump drop come on top of these figures and belong to the parent's budget.
+Both rails pass, at 170 feed points each. The worst drop lies along the south
+edge, where each rail has a bump every 100 um. Package and bump drop come on
+top of these figures and belong to the parent's budget. Release 1.3 dropped
+1.74% on VDD and 2.00% on VSS from the same bumps (run 48).
 
 The figures of releases 1.0 to 1.2 (2.05% and 1.83% in release 1.1, 1.58% and
 1.48% in release 1.2) were computed with the two arrays of section 7.1 and do
@@ -494,7 +500,8 @@ slack +7.1 ps at FF in both modes. The items still open are listed below.
   capture inputs keep +13.8 ps at FF in the views check. A parent that times
   the block flat may read hold a few ps worse than the block does itself.
 - The IR figures of releases 1.0 to 1.2 rest on two separate bump arrays
-  (section 7.1). Release 1.3 drops 2.00% on VSS against 2.4% from one array.
+  (section 7.1). Release 1.4 drops 1.85% on VDD and 1.80% on VSS against
+  2.4% from one array (section 7.3).
 - The SRAMs are the kit's fakeram views, with typical-only timing views and no
   layout. Every path, power figure and IR figure through them is an estimate,
   and their Liberty power is a placeholder.
@@ -699,5 +706,107 @@ Partial load   12.56 (9.32 +       12.69 (9.45 +       16.7%
                3.24)               3.24)
 =============  ==================  ==================  =================
 
-The static IR drop from the shared bump array is given in section 7.3.
+Its static IR drop from the shared bump array was 1.74% on VDD and 2.00% on
+VSS (run 48).
 
+12. Release 1.4
+===============
+
+Release 1.4 answers every configuration packet cut by a core reset with its
+own status 3 report and is laid out again (specification, section 16). Its
+pins, pin order, outline, macro places, port budgets, mesh and bumps are
+those of release 1.3, and its IR result is that of section 7.3. Its views
+are made by ``make r14_views`` from ``build/r14``. The figures below come
+from the layout of run 55 (commit d8a097c) unless they name another run.
+
+12.1 Changes at the ports
+-------------------------
+
+The change that a parent sees is listed below.
+
+==========================================  ==================================================
+Case                                        Release 1.4
+==========================================  ==================================================
+Configuration packet cut by a core reset    ``cfg_tready`` is low from the packet's ``tlast``
+                                            word until its status 3 report is offered, so a
+                                            held ``rpt_tready`` holds the next packet too, and
+                                            each cut packet gets its own report in packet
+                                            order
+==========================================  ==================================================
+
+After a core reset, ``cfg_tready`` rises at core ready as before (section 5).
+With the report stream free, the sender takes a cut packet's report in the
+cycle after its ``tlast`` word, and ``cfg_tready`` is low for that one
+``clk_host`` cycle.
+
+12.2 Clock arrival
+------------------
+
+The tree is built as in release 1.3, and the arrival stage holds the mean
+register arrival of release 1.1, so a parent balanced to section 3.3 needs no
+change. The mean register arrival is listed below in ps, from the flow's
+clock report, with the change from release 1.1 (``make r14_arrival``) and
+from release 1.2 (``make compare_clocks``, which also reads both hand-off
+constraints).
+
+=================  ======================  ======================  ======================
+Clock              SS                      TT                      FF
+=================  ======================  ======================  ======================
+``clk_core`` 1.1   301.5                   230.1                   191.6
+``clk_core`` 1.2   300.1                   229.0                   190.9
+``clk_core`` 1.4   304.3 (+2.8)            229.7 (-0.4)            189.3 (-2.3)
+``clk_host`` 1.1   150.4                   116.7                   99.1
+``clk_host`` 1.2   153.9                   116.5                   96.0
+``clk_host`` 1.4   153.4 (+3.0)            116.5 (-0.2)            96.2 (-2.9)
+=================  ======================  ======================  ======================
+
+The ``clk_core`` flip-flops lie between 279.3 and 328.4 ps at SS, and every
+register on a port path lies within 25.3 ps of the mean at SS in the flow's
+report. The timing models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` at a 40 ps clock slew are listed below.
+
+=====================  ================  ================  ================
+Clock                  SS                TT                FF
+=====================  ================  ================  ================
+``clk_core``           230.5 to 333.9    175.5 to 252.5    145.6 to 209.8
+``clk_host``           149.2 to 169.9    115.3 to 130.7    95.7 to 108.5
+=====================  ================  ================  ================
+
+12.3 Views and port timing
+--------------------------
+
+``make r14_check_views THREADS=4 -j 4`` checked the views of release 1.4
+against the block's timing. The constraints read back matched sign-off's in
+both modes (5,030 statements in functional mode and 5,029 in shift mode),
+and all 1,668 ports passed, with the models within 3 ps at the nine probed
+ports. The hand-off constraints put no port figure more than 0.57 ps from
+the block's own timing in the router, and 0.68 ps in the plain timer. They
+take ``u_stats.g_bank[3].u_bank.g_stream[0].u_accumulator.count[41]`` as the
+``clk_core`` reference (280.8:327.7 ps at SS, 175.6:203.1 ps at FF) and
+``u_host.u_cfg_fifo.memory[547]`` as the ``clk_host`` one (141.0:165.9 and
+89.0:103.3 ps). The capture inputs keep +7.1 ps of hold at FF in the block's
+own timing with the hand-off constraints (release 1.3: +14.5 ps), and
++55.9 ps of setup at SS. Inside the block the hold slack is +6.4 ps at FF for
+``clk_core`` and +12.5 ps for ``clk_host``.
+
+12.4 Power and IR
+-----------------
+
+The power of the three workloads is listed below in mW at TT, measured by
+``make r13_power`` (run 48) and ``make r14_power`` (run 55), each with its
+release's workload. The gate-level runs have no delays, so glitch power is
+modeled in neither release.
+
+=============  ==================  ==================  =================
+Workload       Release 1.3         Release 1.4         Cells against
+                                                       full load, 1.4
+=============  ==================  ==================  =================
+Full load      108.86 (56.71 +     107.38 (55.25 +
+               52.14)              52.12)
+Idle           9.43 (6.33 +        9.18 (6.08 +        11.0%
+               3.10)               3.10)
+Partial load   12.69 (9.45 +       12.40 (9.17 +       16.6%
+               3.24)               3.24)
+=============  ==================  ==================  =================
+
+The static IR drop from the shared bump array is given in section 7.3.

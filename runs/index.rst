@@ -61,9 +61,18 @@ No.   Run                       Commit      Stage reached    Setup WNS   Setup T
 48    1.3 layout                b7af618     detailed route   +17.8 ps    0           +6.6 ps     none                0           19,953 um2    Release 1.3 sign-off
 49    1.3 sign-off, recorded    b7af618     sign-off         +22.1 ps    0           +6.3 ps     n/a                 pass        19,953 um2    Release 1.3 sign-off
 50    make signoff, 1.3         1b9d39e     sign-off         +22.1 ps    0           +6.3 ps     n/a                 pass        19,953 um2    Release 1.3 sign-off
+51    1.4 layout, 1.3 scripts   b43db53     detailed route   +10.6 ps    0           +5.2 ps     none                0           19,696 um2    Release 1.4 sign-off
+52    1.4 layout                1dc8791     detailed route   +12.1 ps    0           +5.3 ps     none                0           19,682 um2    Release 1.4 sign-off
+53    1.4 tree repair trial     b43db53     detailed route   -37.7 ps    -1,108 ps   +8.5 ps     none                0           19,661 um2    Release 1.4 sign-off
+54    1.4 slack, run 51         b43db53     sign-off         +13.6 ps    0           +7.4 ps     n/a                 n/a         19,696 um2    Release 1.4 sign-off
+55    1.4 layout, SRAM clocks   d8a097c     detailed route   +12.1 ps    0           +6.4 ps     none                0           19,682 um2    Release 1.4 sign-off
+56    1.4 power breakdown       d8a097c     analysis         n/a         n/a         n/a         n/a                 n/a         19,682 um2    Release 1.4 sign-off
+57    1.4 sign-off, recorded    d8a097c     sign-off         +16.9 ps    0           +6.5 ps     n/a                 pass        19,682 um2    Release 1.4 sign-off
+58    1.4 sign-off, release     46f6da8     sign-off         +16.9 ps    0           +6.5 ps     n/a                 pass        19,682 um2    Release 1.4 sign-off
+59    1.4 sign-off, release     c2d7345     sign-off         +16.9 ps    0           +6.5 ps     n/a                 pass        19,682 um2    Release 1.4 sign-off
 ====  ========================  ==========  ===============  ==========  ==========  ==========  ==================  ==========  ============  ===========================
 
-Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39, 43, 45, 49 and 50 give sign-off's own timing of the routed
+Runs 13, 14, 16, 19 to 21, 23, 24, 32 to 34, 37 to 39, 43, 45, 49, 50, 54 and 57 to 59 give sign-off's own timing of the routed
 layout; the failing endpoints of run 13 are all scan inputs. Figures marked *
 are the synthesis estimate of the layout with ideal clocks. Run 24 wrote
 ``runs/signoff.csv``, the figures that sign-off's record check compares
@@ -87,7 +96,26 @@ the release 1.3 layout with the release 1.2 mesh (run 47) and with its own
 (run 48). Run 49 added the figures of release 1.3 under the name
 ``ptpm-r13``, from ``signoff run signoff/ptpm_r13.toml --record``. Run 50 is its release run,
 ``SIGNOFF_ARGS=--release make signoff`` from a clean checkout.
-``layout_r13.png`` shows the routed design of run 48.
+``layout_r13.png`` shows the routed design of run 48. Runs 51 to 59 are
+those of release 1.4, a new layout of its patched RTL in ``build/r14``.
+Run 51 took the release 1.3 stage scripts unchanged, and its views check
+failed. Run 52 repaired setup on the global routes on failing paths alone,
+first in a scratch folder with 4 threads; ``make r14`` at commit 1dc8791 with
+8 threads wrote the same final DEF byte for byte. Run 53 repaired setup that
+way after the clock tree as well, with a scratch copy of the tree script, and
+was not taken. Run 54 ran sign-off's slack check alone on the layout of run
+51 (``signoff run signoff/ptpm_r14.toml --only slack``). Run 55 is run 52
+with the release 1.4 repair stage, which buffers the SRAM clock gates of a
+tree net whose clock slew is over its aim, and is the release 1.4 layout.
+Run 56 breaks the power of that layout down and changes no layout.
+Run 57 added the figures of release 1.4 under the name ``ptpm-r14``, from
+``signoff run signoff/ptpm_r14.toml --record -j 6``. Runs 58 and 59 ran
+``signoff run signoff/ptpm_r14.toml --release -j 8`` on the working build,
+run 58 at commit 46f6da8 and run 59 at commit c2d7345, whose RTL patch
+differs from that of run 58 in one comment and whose synthesized netlist and
+final DEF are byte-identical to run 55's; run 59 is the release run. Neither
+was ``SIGNOFF_ARGS=--release make signoff`` from a clean checkout.
+``layout_r14.png`` shows the routed design of run 55.
 Every figure rests on the typical-only SRAM timing views derated by 10%, so
 paths through the macros are estimates.
 
