@@ -291,8 +291,9 @@ Some lines of run 59 are quoted below::
   runs 58 and 59 ran with them and recorded nothing.
 - Release 1.4 was not judged by ``SIGNOFF_ARGS=--release make signoff`` from
   a clean checkout. Runs 58 and 59 judged the working build; the clean
-  rebuild of the layout rests on the ``.ci/run`` clone of commit c2d7345,
-  whose landing steps rebuilt the release 1.4 final DEF byte for byte.
+  rebuild of the layout rests on the ``.ci/run`` clone of commit 8c0dfcb
+  (61 passed, 1 open, 0 failed in 3,917 s), whose landing steps rebuilt the
+  release 1.4 final DEF byte for byte (41889914...).
 - The release 1.3 layout was not built again; ``make check`` no longer
   builds it, and no step holds its final DEF to its release checksum.
 - The release 1.1 ECO layout was not built; it runs at commit f82cbfd.

@@ -33,7 +33,7 @@ to those of run 55. Run 59 is `signoff run signoff/ptpm_r14.toml --release
 figures of run 57 (`runs/release_1_4.rst`). Release 1.4 was not judged by
 `SIGNOFF_ARGS=--release make signoff` from a clean checkout, as earlier
 releases were; the clean rebuild of its layout rests on the `.ci/run` clone
-of commit c2d7345 (see "Test command").
+of commit 8c0dfcb (see "Test command").
 
 Releases 1.0 (run 33, commit 6afac47), 1.1 (run 39, commit fc5cb34), 1.2
 (run 45, commit 8a96bbd) and 1.3 (run 50, commit 1b9d39e) were signed off
@@ -322,11 +322,12 @@ fails. A target listed as `release-N:FIGURE` is open in the targets check
 only while it is missed, and a met target that stays listed fails it. The
 release 1.1 ECO layout, the release 1.3 layout and their checks are not run
 (see "Earlier releases"), and neither is the release 1.1 sign-off subset.
-A run of `.ci/run` from a fresh clone of commit cdd2ff8 with an empty HOME
-ended with 61 passed, 1 open and 0 failed in 92 minutes on 15 cores, beside
-the recording sign-off of run 57, and rebuilt the final DEFs of releases
-1.0, 1.2 and 1.4 byte for byte. Later commits change documents, records and
-the layout cell listing, which `make check` does not run.
+A run of `.ci/run` from a fresh clone of commit 8c0dfcb with an empty HOME
+ended with 61 passed, 1 open and 0 failed in 3,917 s (65 minutes) on 15
+cores, beside the release sign-off of run 59 for its first hour, and rebuilt
+the final DEFs of releases 1.0, 1.2 and 1.4 byte for byte (SHA-256
+2c3ddc2c..., cd2bc330... and 41889914...). Later commits change documents
+and run records alone, which `make check` does not read.
 `make model` runs the Murphi models outside CI (about four minutes).
 
 `make signoff` runs the same steps from a clean checkout and, once the
